@@ -1,4 +1,5 @@
-set core_period 1000
+# The 1.1 GHz speed grade sets speed_grade_period before it reads this file.
+set core_period [expr {[info exists speed_grade_period] ? $speed_grade_period : 1000}]
 set fabric_period 2500
 source constraints/common.sdc
 
@@ -59,7 +60,7 @@ set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[7]}]
 
 # ahb_hresetn also reaches the core domain through a synchronizer. That crossing starts outside the block, so its
 # bound is the AHB input budget plus the crossing bound.
-set_max_delay 2250 -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk]
+set_max_delay [expr {1250 + $crossing_bound}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to [get_clocks clk]
 
 # ASYNCHRONOUS RESET
 
@@ -69,6 +70,6 @@ set_input_delay -clock clk -max 500 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n is asynchronous and enters through the reset synchronizer. Its path keeps a bound of one core period,
 # without clock latency, so the input delay leaves half a period inside the block.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clock.
 set_false_path -hold -from [get_ports rst_n]

@@ -377,6 +377,10 @@ estimate_parasitics -placement
 
 # REPAIR
 
+# The speed grade first takes SLVT onto its critical cones (VT_SWAP_SLACK_PS).
+if {[info exists ::env(VT_SWAP_SLACK_PS)]} {
+    source [file join [file dirname [info script]] vt_swap.tcl]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -51,3 +51,31 @@ foreach inst [$block getInsts] {
     }
 }
 utl::report "Took [llength $::sram_clock_pins] SRAM clock pins off the tree"
+
+# READY INPUT BUFFERS
+
+# In the speed grade the input buffer of each port in READY_PIN_BUFFERS moves to its pin and takes the strongest
+# SLVT buffer, so that the long wire from the pin to the enable logic is driven from inside the block rather than
+# by the outside driver through the pin (axi_awready: 77 um, 50 ps at the pin and 75 ps of slew at SS). The
+# detailed placement after the tree legalizes it.
+if {[info exists ::env(READY_PIN_BUFFERS)]} {
+    set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    set core [$block getCoreArea]
+    foreach port $::env(READY_PIN_BUFFERS) {
+        set bterm [$block findBTerm $port]
+        set loads [expr {$bterm eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+            utl::error FLW 811 "Ready input $port does not drive a single input buffer"
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $buffer swapMaster $strong
+        set x [expr {min(max([$pin xMin] - [$strong getWidth], [$core xMin]), [$core xMax] - [$strong getWidth])}]
+        set y [expr {min(max($pin_y - [$strong getHeight] / 2, [$core yMin]), [$core yMax] - [$strong getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        utl::report [format "Input buffer %s of %s at (%.2f, %.2f) um" [$buffer getName] $port \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}

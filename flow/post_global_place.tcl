@@ -12,4 +12,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # Both need the cells at their global placement, and the detailed placer then legalizes what they add.
 source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] spares.tcl]
+# The speed grade spreads its spares over the core in clusters (SPARE_CLUSTERS: columns and rows).
+if {[info exists ::env(SPARE_CLUSTERS)]} {
+    source [file join [file dirname [info script]] spare_clusters.tcl]
+} else {
+    source [file join [file dirname [info script]] spares.tcl]
+}

@@ -21,6 +21,22 @@ opt_dff -nosdff
 opt_merge
 opt_clean
 dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFFE_PP_} 01
+# The speed grade leaves out of the clock gates every register whose enable depends on an input named in
+# CLOCK_GATE_FREE_INPUTS (its AXI ready inputs). A gate's enable must settle a setup time ahead of the gate's own
+# clock, which runs well ahead of its registers' clocks, so such an input has the register's whole period only
+# as a select into the register.
+if {[info exists ::env(CLOCK_GATE_FREE_INPUTS)] && $::env(CLOCK_GATE_FREE_INPUTS) ne ""} {
+    set inputs {}
+    foreach port $::env(CLOCK_GATE_FREE_INPUTS) {
+        lappend inputs w:$port
+    }
+    select -set free_inputs {*}$inputs {*}[lrepeat [expr {[llength $inputs] - 1}] %u]
+    select -set free_cone @free_inputs {%co*:-$_DFFE_PP_[Q]:-$_DFF_P_[Q]} w:* %i
+    select -set free_registers @free_cone {%co1:+$_DFFE_PP_[E]} {t:$_DFFE_PP_} %i
+    tee -o $::env(REPORTS_DIR)/synth_clock_gate_free.txt select -count @free_registers
+    # clockgate converts nothing in a partly selected module, so these enables become multiplexers first.
+    dffunmap -ce-only @free_registers
+}
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
 # FLOPS

@@ -10,7 +10,7 @@ OWN_DATABASE     = $(shell latest=; for stage in $(OWN_STAGES); do file=$(RESULT
                      echo $${latest:-$(RESULTS)/2_floorplan.odb})
 OWN_OPENROAD     = openroad -no_init -threads $(OWN_THREADS) -exit
 
-.PHONY: own-checks idle-power clock-report cell-report own-checks-test
+.PHONY: own-checks idle-power clock-report cell-report spare-distance own-checks-test
 
 own-checks:
 	@status=0; for check in idle-power clock-report cell-report; do \
@@ -30,7 +30,14 @@ cell-report:
 	CELL_REPORT_FLOORPLAN=$(RESULTS)/2_floorplan.odb CELL_REPORT_DATABASE=$(OWN_DATABASE) \
 	    $(OWN_OPENROAD) scripts/cell_report.tcl
 
+# The speed grade's spares: every register within 30 um of a cluster
+SPARE_DISTANCE_MAX_UM = 30
+
+spare-distance:
+	SPARE_DISTANCE_DATABASE=$(OWN_DATABASE) SPARE_DISTANCE_MAX_UM=$(SPARE_DISTANCE_MAX_UM) \
+	    $(OWN_OPENROAD) scripts/spare_distance.tcl
+
 # Each check is shown to fail on a broken input.
 own-checks-test:
-	@status=0; for test in idle_power clock_report cell_report; do \
+	@status=0; for test in idle_power clock_report cell_report spare_distance; do \
 	    echo "$$test:"; bash tests/own_checks/$$test.sh || status=1; done; exit $$status

@@ -7,6 +7,9 @@ database=${1:?usage: scripts/idle_power/idle_power.sh DATABASE.odb [WORK_FOLDER]
 work=${2:-build/own/idle_power}
 here=scripts/idle_power
 bench=${IDLE_POWER_BENCH:-tb}
+# The core clock's period and the functional SDC: the speed grade's are 0.908 ns and speed/func.sdc.
+period_ns=${IDLE_POWER_PERIOD_NS:-1.0}
+export IDLE_POWER_SDC=${IDLE_POWER_SDC:-constraints/func.sdc}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 limit_pct=15
 threads=4
@@ -74,7 +77,7 @@ echo "idle_power: bench $bench/vertex_compactor_tb.sv on $work/netlist.v with si
     "sim/fakeregfile_128x64.v, scan_en and scan_mode held at 0 by the bench"
 
 # WORKLOAD RUN
-"$binary" +test=workload +period_ns=1.0 >"$work/workload.log" 2>&1
+"$binary" +test=workload +period_ns=$period_ns >"$work/workload.log" 2>&1
 grep -q "^BENCH PASS" "$work/workload.log" && ! grep -q "^BENCH FAIL" "$work/workload.log" \
     || fail "the workload run does not pass on the netlist, see $work/workload.log"
 figure() {
@@ -98,7 +101,7 @@ power() {
         activity=$given
     else
         rm -f "$activity"
-        "$binary" +test=workload +period_ns=1.0 +window_from_ns=$from +window_to_ns=$to +window_file=$activity \
+        "$binary" +test=workload +period_ns=$period_ns +window_from_ns=$from +window_to_ns=$to +window_file=$activity \
             >"$work/$window.log" 2>&1
         grep -q "^WINDOW" "$work/$window.log" || fail "the $window window run ended early, see $work/$window.log"
     fi

@@ -45,7 +45,7 @@ lappend libraries $platform/lib/NLDM/fakeregfile_64x64.lib $platform/lib/NLDM/fa
 foreach library $libraries {
   read_liberty $library
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(IDLE_POWER_SDC)
 
 # The tree counts only once it is built: until then every clock port drives registers and gates directly.
 set tree_built 1

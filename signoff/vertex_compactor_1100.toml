@@ -1,0 +1,97 @@
+include = "signoff/vertex_compactor_1100.limits.toml"
+name = "vertex_compactor-1100"
+design = "speed/design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/vertex_compactor/speed/1_2_yosys.v"
+odb = "build/flow/results/asap7/vertex_compactor/speed_repair/6_final.odb"
+gds = "build/flow/results/asap7/vertex_compactor/speed_repair/6_final.gds"
+
+# DROP-IN FOR THE BASE
+
+[frozen]
+start = "build/flow/results/asap7/vertex_compactor/repair/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V7"]
+reason = """the speed grade replaces the base revision at the chip level without a floorplan change: its outline, ports, pin shapes and order, and the M7 to M8 supply straps with their vias are the signed-off base database's; everything else is implemented again from the same RTL"""
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["speed/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# STRUCTURE
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize", "axi_awburst", "desc_data[42]", "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "bursts are 32-byte beats, at most 16 of them; AWSIZE and AWBURST are fixed by the interface; a block is at most 35 units of 64 bytes, so the size field's top bit stays 0; descriptor bits 52 to 63 are reserved zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_bresp[0]"]
+reason = "only aligned 32-bit accesses are taken; HTRANS[1] alone tells a transfer from IDLE and BUSY; BRESP[1] alone tells SLVERR and DECERR from OKAY and EXOKAY"
+
+# MACROS
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement, so the synthesized netlist has plain flops and tied scan outputs"
+
+# POWER
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset_sync.stages.first_stage", "status.request_stages.first_stage"]
+modes = ["func"]
+reason = "rst_n comes from outside the fabric's control; it enters the core through the reset synchronizer and the fabric as the CORE_IN_RESET level"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["configuration_crossing.stages.first_stage"]
+modes = ["func"]
+reason = "the fabric reset reaches the core domain through a synchronizer, so that the AXI port clears only with both domains in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["configuration_crossing.ctrl_enable", "status.acknowledge_stages.data_in", "status.error_request", "status.snapshot_acknowledge", "status.snapshot_request"]
+reason = "CTRL.ENABLE into the core; four-phase request and acknowledge levels of the status snapshot and the error events"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status.snapshot"]
+to = ["registers.status_block_count", "registers.status_busy", "registers.status_byte_count", "registers.status_core_enabled", "registers.status_full", "registers.status_write_pointer"]
+reason = "the snapshot is held in the core from its request until the acknowledge returns, and the fabric loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["base", "control.limit", "awcache", "awprot"]
+to = ["control.shadow_base", "control.shadow_limit", "control.shadow_awcache", "control.shadow_awprot"]
+reason = "the configuration is locked while the core runs and for 32 fabric cycles after an enable, and the core copies it on the synchronized enable's rise"

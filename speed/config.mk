@@ -1,0 +1,37 @@
+# 1.1 GHZ SPEED GRADE
+
+# The base revision's flow settings, with the changes below. The speed grade is the base's RTL implemented again at
+# a core clock of 908 ps inside the base's outline, pins and M7/M8 straps.
+SPEED_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(SPEED_DIR)/../flow/config.mk
+
+# Seven threads, so that the speed grade and the base chain (eight) together take the machine's 15 cores.
+export NUM_CORES = 7
+
+export SDC_FILE      = $(SPEED_DIR)/func.sdc
+export FLOW_MODE_SDC = $(SPEED_DIR)/func.sdc
+
+# SYNTHESIS
+
+export ABC_CLOCK_PERIOD_IN_PS = 908
+
+# FLOORPLAN
+
+export PRE_FLOORPLAN_TCL = $(SPEED_DIR)/outline.tcl
+
+# PLACEMENT
+
+# Spares in clusters on a grid of 5 x 4 over the core
+export SPARE_CLUSTERS = 5 4
+
+# Registers whose enable depends on axi_awready stay out of the clock gates (flow/synth.tcl). With axi_wready too,
+# the enables of the byte and block counters went into their adders (speed_3: -265 ps from axi_wready).
+export CLOCK_GATE_FREE_INPUTS = axi_awready
+
+# The ready inputs' buffers move to their pins (flow/cts_prepare.tcl).
+export READY_PIN_BUFFERS = axi_awready axi_wready desc_ready
+
+# SLVT goes onto the cells of paths under 25 ps of setup slack at SS before the tree's repair, up to 20% of the
+# cells (flow/vt_swap.tcl); the limit is 28%.
+export VT_SWAP_SLACK_PS = 25
+export VT_SWAP_MAX_PCT  = 20
