@@ -64,7 +64,7 @@ if {[info exists ::env(READY_PIN_BUFFERS)]} {
     foreach port $::env(READY_PIN_BUFFERS) {
         set bterm [$block findBTerm $port]
         set loads [expr {$bterm eq "NULL" ? {} : [[$bterm getNet] getITerms]}]
-        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+        if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             utl::error FLW 811 "Ready input $port does not drive a single input buffer"
         }
         set buffer [[lindex $loads 0] getInst]
