@@ -33,9 +33,12 @@ if {[info exists ::env(CLOCK_GATE_FREE_INPUTS)] && $::env(CLOCK_GATE_FREE_INPUTS
     select -set free_inputs {*}$inputs {*}[lrepeat [expr {[llength $inputs] - 1}] %u]
     select -set free_cone @free_inputs {%co*:-$_DFFE_PP_[Q]:-$_DFF_P_[Q]} w:* %i
     select -set free_registers @free_cone {%co1:+$_DFFE_PP_[E]} {t:$_DFFE_PP_} %i
+    select -set free_outputs @free_registers {%co1:+$_DFFE_PP_[Q]} w:* %i
     tee -o $::env(REPORTS_DIR)/synth_clock_gate_free.txt select -count @free_registers
     # clockgate converts nothing in a partly selected module, so these enables become multiplexers first.
     dffunmap -ce-only @free_registers
+    select -set free_muxes @free_outputs {%ci1:+$_DFF_P_[Q]} {t:$_DFF_P_} %i {%ci1:+$_DFF_P_[D]} w:* %i \
+        {%ci1:+$_MUX_[Y]} {t:$_MUX_} %i
 }
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
@@ -50,7 +53,14 @@ opt
 # GATES
 
 setundef -zero
-abc {*}$abc_args
+# Mapped with the rest, the multiplexers took the ready input into the adders behind them (speed_5: -55 ps from
+# axi_awready into the burst address increment), so they are mapped on their own and stay last before the flops.
+if {[info exists ::env(CLOCK_GATE_FREE_INPUTS)] && $::env(CLOCK_GATE_FREE_INPUTS) ne ""} {
+    abc {*}$abc_args * @free_muxes %d
+    abc {*}$abc_args @free_muxes
+} else {
+    abc {*}$abc_args
+}
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

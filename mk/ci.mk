@@ -1,9 +1,13 @@
 # CI
 
-.PHONY: ci model-test bench-signoff eco-bench-signoff eco-id-bench-signoff eco-id-tests floorplan-check
+.PHONY: ci sram-model-test model-test bench-signoff eco-bench-signoff eco-id-bench-signoff eco-id-tests floorplan-check
 
-ci: model-test eco-model-test eco-id-model-test eco-id-tests bench-signoff eco-bench-signoff eco-id-bench-signoff flow-ci \
+ci: sram-model-test model-test eco-model-test eco-id-model-test eco-id-tests bench-signoff eco-bench-signoff eco-id-bench-signoff flow-ci \
     early floorplan-check
+
+# The SRAM model at the base's and the speed grade's core periods
+sram-model-test:
+	bash tests/sim/sram_model.sh
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 /usr/bin/python3 -m pytest -q -p no:cacheprovider tests/model

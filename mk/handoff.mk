@@ -3,16 +3,24 @@
 # Each revision's views are written from its routed database into build/handoff/REVISION. Nothing here is
 # committed. A revision needs a results folder with 6_final.odb and 6_final.gds, a testbench folder for its
 # workload run and the folder where the own checks keep its idle power figures.
-HANDOFF_REVISIONS  ?= base eco eco_id
+HANDOFF_REVISIONS  ?= base eco eco_id speed
 HANDOFF_SOURCE_base = $(REPAIR_RESULTS)
 HANDOFF_SOURCE_eco  = $(WORK)/results/asap7/vertex_compactor/eco_repair
 HANDOFF_SOURCE_eco_id = $(WORK)/results/asap7/vertex_compactor/eco_id
+HANDOFF_SOURCE_speed = $(SPEED_REPAIR_RESULTS)
 HANDOFF_BENCH_base  = tb
 HANDOFF_BENCH_eco   = $(ECO_SOURCE)/tb
 HANDOFF_BENCH_eco_id = build/eco_id/source/tb
+HANDOFF_BENCH_speed = tb
 HANDOFF_OWN_base    = build/own/idle_power
 HANDOFF_OWN_eco     = build/own/eco/idle_power
 HANDOFF_OWN_eco_id  = build/own/eco_id/idle_power
+HANDOFF_OWN_speed   = build/own/speed/idle_power
+
+# The speed grade has its own functional constraints, core period and limits.
+HANDOFF_FUNC_SDC        = $(if $(filter speed,$(1)),speed/func.sdc,constraints/func.sdc)
+HANDOFF_PERIOD_NS       = $(if $(filter speed,$(1)),0.908,1.0)
+HANDOFF_LIMITS          = $(if $(filter speed,$(1)),signoff/vertex_compactor_1100.limits.toml,signoff/vertex_compactor.limits.toml)
 
 HANDOFF_WORK     = build/handoff
 HANDOFF_THREADS  = 4
@@ -106,7 +114,8 @@ $(HANDOFF_WORK)/%/vertex_compactor_ff.spef: $(HANDOFF_WORK)/%/inputs.sha256 scri
 # the same worst path and slack in every path group. A constraint that matches nothing fails the step.
 define handoff_constraints
 	$(call handoff_session,HANDOFF_DATABASE=$(HANDOFF_SOURCE_$*)/6_final.odb HANDOFF_FOLDER=$(HANDOFF_WORK)/$* \
-	    HANDOFF_MODE=$(1) HANDOFF_LIBRARIES_SS="$$(cat $(HANDOFF_WORK)/libraries.ss)" \
+	    HANDOFF_MODE=$(1) HANDOFF_SDC=$(if $(filter func,$(1)),$(call HANDOFF_FUNC_SDC,$*),constraints/$(1).sdc) \
+	    HANDOFF_LIBRARIES_SS="$$(cat $(HANDOFF_WORK)/libraries.ss)" \
 	    HANDOFF_LIBRARIES_TT="$$(cat $(HANDOFF_WORK)/libraries.tt)" \
 	    HANDOFF_LIBRARIES_FF="$$(cat $(HANDOFF_WORK)/libraries.ff)",constraints.tcl,constraints_$(1))
 	$(call handoff_session,HANDOFF_DATABASE=$(HANDOFF_SOURCE_$*)/6_final.odb HANDOFF_FOLDER=$(HANDOFF_WORK)/$* \
@@ -121,7 +130,7 @@ HANDOFF_CONSTRAINT_INPUTS = $(HANDOFF_WORK)/%/inputs.sha256 $(addprefix $(HANDOF
                             constraints/common.sdc /opt/signoff/sdc.tcl scripts/handoff/constraints.tcl \
                             scripts/handoff/constraints_check.tcl
 
-$(HANDOFF_WORK)/%/vertex_compactor.func.sdc: $(HANDOFF_CONSTRAINT_INPUTS) constraints/func.sdc
+$(HANDOFF_WORK)/%/vertex_compactor.func.sdc: $(HANDOFF_CONSTRAINT_INPUTS) constraints/func.sdc speed/func.sdc
 	$(call handoff_constraints,func)
 
 $(HANDOFF_WORK)/%/vertex_compactor.shift.sdc: $(HANDOFF_CONSTRAINT_INPUTS) constraints/shift.sdc
@@ -193,12 +202,23 @@ handoff-test: $(HANDOFF_WORK)/base/vertex_compactor_ss.lib
 # parasitics, and otherwise made here by its script. Its workload activity then feeds the IR drop.
 $(HANDOFF_WORK)/%/idle_power.rpt: $(HANDOFF_WORK)/%/inputs.sha256 $(HANDOFF_WORK)/%/vertex_compactor_tt.spef \
                                   scripts/handoff/idle_power.sh $(wildcard scripts/idle_power/*)
-	scripts/handoff/idle_power.sh $(HANDOFF_SOURCE_$*)/6_final.odb $(HANDOFF_WORK)/$*/vertex_compactor_tt.spef \
+	IDLE_POWER_PERIOD_NS=$(call HANDOFF_PERIOD_NS,$*) IDLE_POWER_SDC=$(call HANDOFF_FUNC_SDC,$*) \
+	    scripts/handoff/idle_power.sh $(HANDOFF_SOURCE_$*)/6_final.odb $(HANDOFF_WORK)/$*/vertex_compactor_tt.spef \
 	    $(HANDOFF_BENCH_$*) $(HANDOFF_OWN_$*) $(HANDOFF_WORK)/$*
 
 $(HANDOFF_WORK)/%/ir_drop.rpt: $(HANDOFF_WORK)/%/idle_power.rpt $(HANDOFF_WORK)/%/vertex_compactor.func.sdc \
-                               $(HANDOFF_WORK)/libraries.tt signoff/vertex_compactor.limits.toml flow/finish.mk \
+                               $(HANDOFF_WORK)/libraries.tt signoff/vertex_compactor.limits.toml \
+                               signoff/vertex_compactor_1100.limits.toml flow/finish.mk \
                                scripts/handoff/ir_drop.tcl
 	$(call handoff_session,HANDOFF_DATABASE=$(HANDOFF_SOURCE_$*)/6_final.odb HANDOFF_FOLDER=$(HANDOFF_WORK)/$* \
-	    HANDOFF_LIBRARIES="$$(cat $(HANDOFF_WORK)/libraries.tt)",ir_drop.tcl,ir_drop)
+	    HANDOFF_LIMITS=$(call HANDOFF_LIMITS,$*) HANDOFF_LIBRARIES="$$(cat $(HANDOFF_WORK)/libraries.tt)",ir_drop.tcl,ir_drop)
 	@cat $@
+
+# DROP-IN
+
+# The speed grade replaces the base at the chip level, so its abstract's size and pins must equal the base's.
+.PHONY: handoff-speed-pins
+
+handoff-speed-pins: $(HANDOFF_WORK)/base/vertex_compactor.lef $(HANDOFF_WORK)/speed/vertex_compactor.lef
+	python3 scripts/handoff/compare_pins.py $^
+	bash tests/handoff/compare_pins.sh $(HANDOFF_WORK)/base/vertex_compactor.lef

@@ -24,9 +24,9 @@ export PRE_FLOORPLAN_TCL = $(SPEED_DIR)/outline.tcl
 # Spares in clusters on a grid of 5 x 4 over the core
 export SPARE_CLUSTERS = 5 4
 
-# Registers whose enable depends on axi_awready stay out of the clock gates (flow/synth.tcl). With axi_wready too,
-# the enables of the byte and block counters went into their adders (speed_3: -265 ps from axi_wready).
-export CLOCK_GATE_FREE_INPUTS = axi_awready
+# Registers whose enable depends on an AXI ready input stay out of the clock gates, with the ready as the last
+# select into them (flow/synth.tcl).
+export CLOCK_GATE_FREE_INPUTS = axi_awready axi_wready
 
 # The ready inputs' buffers move to their pins (flow/cts_prepare.tcl).
 export READY_PIN_BUFFERS = axi_awready axi_wready desc_ready

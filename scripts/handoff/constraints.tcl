@@ -24,7 +24,7 @@ foreach corner {ss tt ff} {
 # commands. The flow leaves scan_en free, the hand-off holds it as sign-off does.
 unset -nocomplain ::env(SCAN_ENABLE_FREE)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(HANDOFF_SDC)
 write_sdc -no_timestamp -digits 4 $sdc
 
 # WORST SLACK

@@ -13,11 +13,11 @@ proc give_up {message} {
 file delete $report
 
 # Limit, SRAM power and supply as the specification and the flow give them
-set channel [open signoff/vertex_compactor.limits.toml]
+set channel [open $::env(HANDOFF_LIMITS)]
 set limits [read $channel]
 close $channel
 if {![regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} $limits -> limit_pct]} {
-  give_up "no ir_drop_pct in signoff/vertex_compactor.limits.toml"
+  give_up "no ir_drop_pct in $::env(HANDOFF_LIMITS)"
 }
 set sram_mw [dict create]
 foreach {line master milliwatts} [regexp -all -line -inline {^macro_mw\.(\S+)\s*=\s*([0-9.]+)} $limits] {
