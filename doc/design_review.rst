@@ -295,3 +295,62 @@ database, was reviewed once before the work started.
      - low
      - The ID revision's full bench runs in sign-off; CI runs one case of each new kind, and its time is recorded
      - CI rehearsal of release 1.1
+
+Review of release 1.2
+---------------------
+
+The plan of the 1.1 GHz speed grade was reviewed once before the work started. Its rows are numbered S1 to S6
+within this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ready inputs feed deep enable cones with fixed outside budgets. ``axi_awready`` read -3.5 ps after
+       placement at 1.0 GHz and ``axi_wready`` into ``axi_wdata`` +22.2 ps routed, so with 92 ps less they miss by
+       about 95 and 70 ps
+     - high
+     - Registers whose enable depends on ``axi_awready`` or ``axi_wready`` stay out of the clock gates, with the
+       ready as the last select into them and those multiplexers mapped on their own, and the ready inputs'
+       buffers stand at their pins. No RTL change was needed, so no proof at the ports is due
+     - Runs speed_1 to speed_6 (``axi_awready`` from -90.8 to -17.9 ps after the tree's repair); sign-off of
+       vertex_compactor-1100, whose RTL check proves the netlist equal to the base RTL
+   * - S2
+     - The starting utilization must stay at 46 +/- 1% in the base's core, which leaves about 160 um2 of cells;
+       the delay-mapping synthesis script costs about 28% of area
+     - medium
+     - The base's synthesis recipe is kept. SLVT swaps cost no area and come first. The ungated registers' multiplexers
+       add about 165 um2, which gives 46.9% at the floorplan
+     - Floorplan report of speed_6 and the cell report in the own checks
+   * - S3
+     - The locked testbench makes ``clk`` with 1 ps resolution, and its phase model assumes the stated period
+     - medium
+     - The speed grade's design file and SDC give 908 ps, a whole 454 ps half period. The bench at 908 ps also
+       showed that our SRAM model took two edges in one nanosecond for one and poisoned a read one edge after a
+       write, so the model now keeps edge times below the time unit
+     - Bench of vertex_compactor-1100 (15 of 15 runs), ``make sram-model-test`` in CI, which fails on the old model
+   * - S4
+     - The flow repairs setup only from the clock tree stage on, so unrepaired placed slack says little
+     - medium
+     - Feasibility is judged after the tree's setup repair at SS, with scan flops, clock gates, OCV and uncertainty
+       in, by unit and with each ready input on its own (``scripts/speed/unit_paths.tcl``). Routing started at
+       -17.9 ps, within the 45 ps asked for
+     - Runs speed_1 to speed_6
+   * - S5
+     - Building the speed grade after the three released revisions would add about 106 minutes to the release run
+     - medium
+     - ``make signoff`` builds it beside the base chain as a second make on seven threads (eight and seven make
+       15), with one detailed route in each chain. Its sign-off follows both builds
+     - The release run of 1.2 (not yet made)
+   * - S6
+     - With V7 frozen, moving the M7 straps breaks the drop-in
+     - low
+     - The grid script is the base's, so the M7 and M8 stripes and their vias are the base's; only the grid below M7
+       sees the new macro places, and the macros were not moved
+     - Frozen M8 and V7 in sign-off of vertex_compactor-1100

@@ -544,3 +544,45 @@ The 1.0 ECO layout was handed over, so its base layers stand and the change goes
 The sign-off configuration of the ID revision holds the base layers, ports, pins, pin order, outline, clock tree and
 the M8 grid frozen against the 1.0 ECO database. Since no cell changes, the ECO revision's figures against the base
 (cells added, resized and moved) are also the ID revision's.
+
+Speed grade at 1.1 GHz
+----------------------
+
+The fourth revision, ``vertex_compactor-1100``, is the base revision for the tiler's faster part. It has the base's
+RTL, function and port behaviour, and it is implemented again at a core clock of 908 ps (a 454 ps half period, since
+the testbench's clock has 1 ps resolution) against the specification's 0.909 ns. The outline, ports, pin shapes and
+order and the M7 and M8 straps are the base's, so the chip swaps views without a floorplan change. Everything inside
+is built again in the flow variant ``speed``: synthesis, macros, the grid below M7, clock tree, scan, spares and
+routing. The fabric clock, scan shift, the port budgets in picoseconds and every other limit stay as for the base.
+Each SRAM is counted at 3.3 mW.
+
+A stage has about 710 ps of logic at SS instead of about 790, so every path with less than about 92 ps of slack in
+the base had to get faster. Timed at 908 ps, the signed-off base database reads -76.3 ps on the analyzer's minimum,
+-63.6 ps in the packer, -51.1 ps in the lane merge, -38.9 ps in the read crossbar and -66.4, -57.4 and -49.0 ps from
+``axi_awready``, ``axi_wready`` and ``desc_ready``. The levers were taken in order of cost and judged after the clock
+tree's setup repair at SS (runs speed_1 to speed_6):
+
+- SLVT. Before the tree's repair, cells on paths with less than 25 ps of slack take their SLVT twin, worst first in
+  rounds of 2,500, up to 20% of the cells (``flow/vt_swap.tcl``). A swap costs no area. It closed every path inside
+  the block to within a few picoseconds, and left the ready inputs.
+- Ready input buffers. ``axi_awready`` enters at the north end of the east edge, 77 um from its logic, and its pin
+  saw 50 ps of wire and 75 ps of slew. Each ready input's buffer now stands at its pin as a BUFx16f (18 ps gained).
+- Clock gates. Every register whose enable depends on ``axi_awready`` or ``axi_wready`` (736 registers, among them
+  the AW payload, the burst address and the W data) had its enable on a clock gate. A gate's enable must settle a
+  setup time (69 ps) ahead of the gate's own clock, which runs up to 185 ps ahead of its registers' clock. These
+  registers now stay out of the gates, and the ready is the last 2:1 select into them. Mapped with the rest, the
+  select went into the adders of the burst address and the byte counter (-265 ps), so the feedback multiplexers are
+  mapped on their own. This adds about 165 um2 of cells, and the starting utilization is 46.9%.
+
+No RTL change was needed. Placement regions, the ready registers' places and the root gates' enable paths were not
+changed, since the reports showed no path that needed them.
+
+Spares form 20 small clusters of eight gates (NAND2, NOR2, INV, AO22 and AOI21) on a grid of 5 by 4 over the core, so
+that every register has a cluster within 30 um (``flow/spare_clusters.tcl``). The own checks report the largest
+distance.
+
+``make signoff`` builds the speed grade beside the base chain as a second make on seven threads, so that both use
+the 15 cores and at most two detailed routes run at once. Its sign-off follows once both have finished, since its
+frozen items are compared with the base database. Its configuration keeps ``ports``, ``pins``, ``pin_order``,
+``outline`` and the M8 and V7 layers frozen against the base, which proves the drop-in. With V7 frozen the M7 straps
+cannot move either, so the grid script keeps its M7 and M8 stripes.

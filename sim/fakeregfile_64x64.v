@@ -19,11 +19,20 @@ module fakeregfile_64x64 (
   // share a clock edge. The model returns all ones XOR the address instead,
   // so the collision shows in two-state simulation too. Both clocks record
   // their last edge time with blocking assignments, so whichever process
-  // runs second in the time step sees the other one. Edge times are kept as
-  // realtime because $time rounds to the 1 ns time unit, which made two
-  // edges of a sub-nanosecond clock look like one.
-  realtime     read_time;
-  realtime     write_time;
+  // runs second in the time step sees the other one. Edge times are kept in
+  // thousandths of the time unit, because $time rounds to the unit (1 ns in
+  // the benches) and two edges of a faster clock then looked like one. They
+  // stay integers, since OpenSTA's VCD reader takes no real variables, and
+  // $realtime goes through a real first, because Verilator rounds it to the
+  // unit when it is scaled straight into an integer.
+  function automatic time edge_time();
+    real now;
+    now = $realtime;
+    return time'(now * 1000.0);
+  endfunction
+
+  time         read_time;
+  time         write_time;
   logic        read_seen;
   logic        write_seen;
   logic [5:0]  read_address;
@@ -48,10 +57,10 @@ module fakeregfile_64x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       read_seen = 1'b1;
-      read_time = $realtime;
+      read_time = edge_time();
       read_address = raddr_in;
       read_count = read_count + 1;
-      read_collided <= write_seen && write_time == $realtime && write_address == raddr_in;
+      read_collided <= write_seen && write_time == read_time && write_address == raddr_in;
       read_word <= storage[raddr_in];
     end
   end
@@ -59,9 +68,9 @@ module fakeregfile_64x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       write_seen = 1'b1;
-      write_time = $realtime;
+      write_time = edge_time();
       write_address = waddr_in;
-      if (read_seen && read_time == $realtime && read_address == waddr_in)
+      if (read_seen && read_time == write_time && read_address == waddr_in)
         poisoned_count = read_count;
       storage[waddr_in] <= (storage[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
