@@ -60,12 +60,29 @@ database's, so its base layers are the 1.0 ECO layout's and a die built with tha
 change of metal and via masks. All three are drop-in replacements at the layout level. Their timing views differ
 slightly and must be taken from the same revision folder as the GDS and netlist.
 
+Speed grade
+~~~~~~~~~~~
+
+The 1.1 GHz speed grade, ``vertex_compactor-1100`` (release 1.2), replaces the base revision on the tiler's faster
+part. It has the base's RTL, function, ID (0x0000_0801) and port behaviour cycle for cycle, and the base's outline,
+pins and M7 and M8 straps, so the chip swaps the base's views for the speed grade's (``make handoff-speed``, folder
+``build/handoff/speed``) with no floorplan or grid change. ``make handoff-speed-pins`` compares the two abstracts'
+size and pins and must find them equal. Inside the outline the speed grade is a new implementation, with its own
+cells, macro grid below M7, clock tree, scan chains and spares, so it takes no ECO of the base and its timing
+views, netlist, SPEF and GDS always come from its own folder.
+
+The chip times it at a core period of 908 ps (0.909 ns is the limit). The port budgets in picoseconds are the base's,
+so the adjacent logic's budget does not change. The chip must re-time the arcs of the new timing models, since every
+clock-to-output and setup figure and the clock insertion differ from the base's, and its SRAMs are counted at 3.3 mW
+each in the power budget.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of all three revisions, ``make handoff-base``, ``make handoff-eco`` or ``make
-handoff-eco_id`` one of them. The base revision reads the routed database of the repair stage, the 1.0 ECO revision
-the database of the ECO repair stage and the ID revision the database of its metal-only stage. Nothing under
+``make handoff`` writes the views of all four revisions, ``make handoff-base``, ``make handoff-eco``, ``make
+handoff-eco_id`` or ``make handoff-speed`` one of them. The base revision reads the routed database of the repair stage, the 1.0 ECO revision
+the database of the ECO repair stage, the ID revision the database of its metal-only stage and the speed grade the
+database of its own repair stage. Nothing under
 ``build/handoff`` is committed. Each step stops on a missing input or a tool error, and the run uses four threads.
 
 .. list-table::

@@ -114,7 +114,10 @@ if {$edit} {
 }
 source [file join [file dirname [info script]] port_buffers.tcl]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# REPAIR_SETUP_ARGS narrows the moves. On the speed grade's routed database, rebuffering from the global routes
+# stopped the stage (RSZ-0074, a route found to 2 of a net's 3 pins), so it sizes and swaps only.
+set setup_args [expr {[info exists ::env(REPAIR_SETUP_ARGS)] ? $::env(REPAIR_SETUP_ARGS) : ""}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 {*}$setup_args
 repair_timing -hold -hold_margin $hold_margin
 
 # The SDC written with the result is the functional one, saved before the reset's shift hold check goes in.

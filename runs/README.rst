@@ -250,3 +250,12 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 0
      - 10,228 / 10,231 / 10,231 um2 (49%)
      - 55,568 / 55,591 / 55,591
+   * - `speed_1 to speed_6 <speed_1.rst>`_
+     - 1.1 GHz speed grade at 908 ps, on seven threads, to the clock tree stage: levers in order of cost
+     - -90.8 to -17.9 ps after the tree's repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 56,558 to 57,977

@@ -1,0 +1,5 @@
+# REPAIR OF THE ROUTED SPEED GRADE
+
+# Sizing and Vt swaps only: rebuffering from the global routes stopped the stage on this database (RSZ-0074, a route
+# found to 2 of a net's 3 pins).
+SPEED_REPAIR_SETUP_ARGS = -skip_buffering -skip_buffer_removal -skip_gate_cloning
