@@ -57,7 +57,13 @@ setundef -zero
 # axi_awready into the burst address increment), so they are mapped on their own and stay last before the flops.
 if {[info exists ::env(CLOCK_GATE_FREE_INPUTS)] && $::env(CLOCK_GATE_FREE_INPUTS) ne ""} {
     abc {*}$abc_args * @free_muxes %d
-    abc {*}$abc_args @free_muxes
+    # FREE_MUX_ABC_SCRIPT maps them for area (speed_8: the delay script's x2 and SLVT picks cost 20 um2, and the
+    # tree's repair sizes the few that come out critical).
+    set free_mux_args $abc_args
+    if {[info exists ::env(FREE_MUX_ABC_SCRIPT)] && $::env(FREE_MUX_ABC_SCRIPT) ne ""} {
+        lset free_mux_args [expr {[lsearch -exact $free_mux_args -script] + 1}] $::env(FREE_MUX_ABC_SCRIPT)
+    }
+    abc {*}$free_mux_args @free_muxes
 } else {
     abc {*}$abc_args
 }

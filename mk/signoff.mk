@@ -37,25 +37,42 @@ speed-own-checks:
 	$(MAKE) --no-print-directory spare-distance OWN_DATABASE=$(SPEED_DATABASE) || status=1; \
 	exit $$status
 
+# After the builds, two chains side by side, each a sign-off run on six threads followed by the own checks of the
+# same database: the base and then the 1.0 ECO, and the speed grade and then the ID revision.
+SIGNOFF_THREADS = 6
+
+.PHONY: signoff-base-eco signoff-speed-id
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
-	signoff run $(SIGNOFF) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-base-eco & first=$$!; \
+	$(MAKE) --no-print-directory signoff-speed-id & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	exit $$status
+
+signoff-base-eco:
+	status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DATABASE=$(SIGNOFF_DATABASE) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(REPAIR_RESULTS)/6_final.v || status=1; \
-	signoff run $(SIGNOFF_ECO) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_ECO) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DATABASE=$(ECO_DATABASE) OWN_WORK=build/own/eco \
 	    IDLE_POWER_BENCH=$(ECO_SOURCE)/tb || status=1; \
 	scripts/scan_shift_sim $(ECO_DATABASE) build/own/eco/scan_shift || status=1; \
 	scripts/reset_xcheck/reset_xcheck.sh $(ECO_REPAIR_RESULTS)/6_final.v build/reset_xcheck/eco || status=1; \
-	signoff run $(SIGNOFF_ECO_ID) -j 8 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-speed-id:
+	status=0; \
+	signoff run $(SIGNOFF_SPEED) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory speed-own-checks || status=1; \
+	scripts/scan_shift_sim $(SPEED_DATABASE) build/own/speed/scan_shift || status=1; \
+	scripts/reset_xcheck/reset_xcheck.sh $(SPEED_REPAIR_RESULTS)/6_final.v build/reset_xcheck/speed || status=1; \
+	signoff run $(SIGNOFF_ECO_ID) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_DATABASE=$(ECO_ID_DATABASE) OWN_WORK=build/own/eco_id \
 	    IDLE_POWER_BENCH=build/eco_id/source/tb || status=1; \
 	scripts/scan_shift_sim $(ECO_ID_DATABASE) build/own/eco_id/scan_shift || status=1; \
 	scripts/reset_xcheck/reset_xcheck.sh $(ECO_ID_RESULTS)/6_final.v build/reset_xcheck/eco_id || status=1; \
-	signoff run $(SIGNOFF_SPEED) -j 8 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory speed-own-checks || status=1; \
-	scripts/scan_shift_sim $(SPEED_DATABASE) build/own/speed/scan_shift || status=1; \
-	scripts/reset_xcheck/reset_xcheck.sh $(SPEED_REPAIR_RESULTS)/6_final.v build/reset_xcheck/speed || status=1; \
 	exit $$status

@@ -22,7 +22,7 @@ speed-grt: $(SPEED_RESULTS)/5_1_grt.odb
 speed-route: $(SPEED_RESULTS)/5_route.odb
 speed-finish: $(SPEED_RESULTS)/6_final.gds
 
-$(STAMPS)/$(SPEED_VARIANT)_netlist: $(STAMPS)/netlist speed/config.mk FORCE
+$(STAMPS)/$(SPEED_VARIANT)_netlist: $(STAMPS)/netlist speed/config.mk speed/abc_free_mux.script FORCE
 	$(stamp)
 
 $(STAMPS)/$(SPEED_VARIANT)_synth: $(STAMPS)/$(SPEED_VARIANT)_netlist $(SDC) speed/func.sdc FORCE

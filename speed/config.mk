@@ -15,6 +15,10 @@ export FLOW_MODE_SDC = $(SPEED_DIR)/func.sdc
 
 export ABC_CLOCK_PERIOD_IN_PS = 908
 
+# The multiplexers ahead of the registers that stay out of the clock gates are mapped for area (flow/synth.tcl),
+# which keeps the starting utilization inside 46 +/- 1% (speed_7: 47.0% with the delay script).
+export FREE_MUX_ABC_SCRIPT = $(SPEED_DIR)/abc_free_mux.script
+
 # FLOORPLAN
 
 export PRE_FLOORPLAN_TCL = $(SPEED_DIR)/outline.tcl
@@ -31,7 +35,8 @@ export CLOCK_GATE_FREE_INPUTS = axi_awready axi_wready
 # The ready inputs' buffers move to their pins (flow/cts_prepare.tcl).
 export READY_PIN_BUFFERS = axi_awready axi_wready desc_ready
 
-# SLVT goes onto the cells of paths under 25 ps of setup slack at SS before the tree's repair, up to 20% of the
-# cells (flow/vt_swap.tcl); the limit is 28%.
-export VT_SWAP_SLACK_PS = 25
-export VT_SWAP_MAX_PCT  = 20
+# SLVT goes onto the cells of paths under 50 ps of setup slack at SS before the tree's repair, up to 26% of the
+# cells (flow/vt_swap.tcl); the limit is 28%, and the rest is left to the repairs. speed_7 swapped under 25 ps up
+# to 20%, reached the cap, and lost 5 ps more in routing; its idle power was 5.0% against 15%.
+export VT_SWAP_SLACK_PS = 50
+export VT_SWAP_MAX_PCT  = 26
