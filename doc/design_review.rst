@@ -325,9 +325,10 @@ within this table.
      - The starting utilization must stay at 46 +/- 1% in the base's core, which leaves about 160 um2 of cells;
        the delay-mapping synthesis script costs about 28% of area
      - medium
-     - The base's synthesis recipe is kept. SLVT swaps cost no area and come first. The ungated registers' multiplexers
-       add about 165 um2, which gives 46.9% at the floorplan
-     - Floorplan report of speed_6 and the cell report in the own checks
+     - The base's synthesis recipe is kept. SLVT swaps cost no area and come first. The ungated registers'
+       multiplexers added about 165 um2 with the delay script (47.02% at the floorplan in speed_7, over the band);
+       mapped for area they add about 145 um2 (46.92% in speed_8)
+     - Floorplan reports of speed_7 and speed_8, and the cell report in the own checks of each
    * - S3
      - The locked testbench makes ``clk`` with 1 ps resolution, and its phase model assumes the stated period
      - medium
@@ -346,8 +347,9 @@ within this table.
      - Building the speed grade after the three released revisions would add about 106 minutes to the release run
      - medium
      - ``make signoff`` builds it beside the base chain as a second make on seven threads (eight and seven make
-       15), with one detailed route in each chain. Its sign-off follows both builds
-     - The release run of 1.2 (not yet made)
+       15), with one detailed route in each chain. Its sign-off follows both builds, and the four sign-off runs go
+       in two chains of six threads
+     - Run release_3
    * - S6
      - With V7 frozen, moving the M7 straps breaks the drop-in
      - low

@@ -577,6 +577,13 @@ tree's setup repair at SS (runs speed_1 to speed_6):
 No RTL change was needed. Placement regions, the ready registers' places and the root gates' enable paths were not
 changed, since the reports showed no path that needed them.
 
+The first routed attempt (speed_7) missed by 18.8 ps at sign-off, with the misses spread over the packer, the read
+crossbar, the analyzer and both ready inputs, and with SLVT at the swap script's cap of 20%. The second attempt
+(speed_8, built in the release run) takes SLVT onto the cells of paths under 50 ps, up to 26% of the cells, leaving
+two points of the 28% limit to the repairs; idle power had read 5.0% against 15%. It also maps the ready registers'
+multiplexers for area, since the delay script's x2 and SLVT picks had put the starting utilization at 47.02%, over
+its band. After the tree's repair no path inside the block was under +10 ps and one ready path read -6.5 ps.
+
 Spares form 20 small clusters of eight gates (NAND2, NOR2, INV, AO22 and AOI21) on a grid of 5 by 4 over the core, so
 that every register has a cluster within 30 um (``flow/spare_clusters.tcl``). The own checks report the largest
 distance.

@@ -178,7 +178,11 @@ foreach inst [$block getInsts] {
         break
     }
 }
-global_route -end_incremental
+# REPAIR_GRT_ARGS adds options to the incremental global route. On the speed grade's routed database (speed_8) the
+# nets of 119 resized cells and their neighbours found overflow there and the stage stopped (GRT-0116); with
+# -allow_congestion the detailed route below resolves it or leaves markers, and markers send it to the full route.
+set grt_args [expr {[info exists ::env(REPAIR_GRT_ARGS)] ? $::env(REPAIR_GRT_ARGS) : ""}]
+global_route -end_incremental {*}$grt_args
 
 # ROUTE
 

@@ -217,8 +217,23 @@ $(HANDOFF_WORK)/%/ir_drop.rpt: $(HANDOFF_WORK)/%/idle_power.rpt $(HANDOFF_WORK)/
 # DROP-IN
 
 # The speed grade replaces the base at the chip level, so its abstract's size and pins must equal the base's.
-.PHONY: handoff-speed-pins
+.PHONY: handoff-speed-pins handoff-speed-arcs handoff-arcs-test
 
 handoff-speed-pins: $(HANDOFF_WORK)/base/vertex_compactor.lef $(HANDOFF_WORK)/speed/vertex_compactor.lef
 	python3 scripts/handoff/compare_pins.py $^
 	bash tests/handoff/compare_pins.sh $(HANDOFF_WORK)/base/vertex_compactor.lef
+
+# The arcs that the chip re-times when the speed grade replaces the base: each corner's model against the base's,
+# the worst of each kind of arc by port group and the ports that changed most
+handoff-speed-arcs: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/base/vertex_compactor_$(corner).lib \
+                        $(HANDOFF_WORK)/speed/vertex_compactor_$(corner).lib)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	    echo "$$corner:"; \
+	    python3 scripts/handoff/compare_arcs.py $(HANDOFF_WORK)/base/vertex_compactor_$$corner.lib \
+	        $(HANDOFF_WORK)/speed/vertex_compactor_$$corner.lib --top 12 >$(HANDOFF_WORK)/speed/arcs_$$corner.txt \
+	        || status=1; \
+	    cat $(HANDOFF_WORK)/speed/arcs_$$corner.txt; \
+	done; exit $$status
+
+handoff-arcs-test:
+	bash tests/handoff/compare_arcs.sh

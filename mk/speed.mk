@@ -36,8 +36,10 @@ $(STAMPS)/$(SPEED_VARIANT)_place: $(STAMPS)/$(SPEED_VARIANT)_floorplan flow/fano
                        flow/scan_stitch.tcl flow/spare_clusters.tcl flow/supply_connect.tcl FORCE
 	$(stamp)
 
+include speed/cts.mk
+
 $(STAMPS)/$(SPEED_VARIANT)_cts: $(STAMPS)/$(SPEED_VARIANT)_place flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl \
-                     flow/port_buffers.tcl FORCE
+                     flow/port_buffers.tcl flow/vt_swap.tcl flow/ready_clock_delay.tcl speed/cts.mk FORCE
 	$(stamp)
 
 $(STAMPS)/$(SPEED_VARIANT)_grt: $(STAMPS)/$(SPEED_VARIANT)_cts flow/route.mk flow/global_route.tcl flow/fanout.tcl flow/global_route_post.tcl \
@@ -64,7 +66,7 @@ $(SPEED_RESULTS)/3_place.odb: $(STAMPS)/$(SPEED_VARIANT)_place | $(SPEED_RESULTS
 	$(ORFS_SPEED_LAYOUT) do-place
 
 $(SPEED_RESULTS)/4_cts.odb: $(STAMPS)/$(SPEED_VARIANT)_cts | $(SPEED_RESULTS)/3_place.odb
-	$(ORFS_SPEED_LAYOUT) do-cts
+	$(ORFS_SPEED_LAYOUT) $(SPEED_CTS_ARGS) do-cts
 
 $(SPEED_RESULTS)/5_1_grt.odb: $(STAMPS)/$(SPEED_VARIANT)_grt | $(SPEED_RESULTS)/4_cts.odb
 	$(ORFS_SPEED_LAYOUT) do-5_1_grt
@@ -89,7 +91,7 @@ SPEED_REPAIR_RESULTS = $(WORK)/results/asap7/vertex_compactor/$(SPEED_VARIANT)_r
 include speed/repair.mk
 ORFS_SPEED_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/speed/config.mk \
                     WORK_HOME=$(CURDIR)/$(WORK) VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
-                    REPAIR_SETUP_ARGS="$(SPEED_REPAIR_SETUP_ARGS)" $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_VARIANT)_repair
+                    REPAIR_SETUP_ARGS="$(SPEED_REPAIR_SETUP_ARGS)" REPAIR_GRT_ARGS="$(SPEED_REPAIR_GRT_ARGS)" $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_VARIANT)_repair
 
 .PHONY: speed-repair
 

@@ -259,3 +259,13 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 
      - 
      - 56,558 to 57,977
+   * - `speed_7 <speed_7.rst>`_
+     - 1.1 GHz speed grade routed at 908 ps (dev build, seven threads), repair stage sizing and Vt only, sign-off
+       SIGNOFF FAIL (slack, record)
+     - -18.8 ps (sign-off, SS)
+     - -1.66 ns (221 endpoints)
+     - +6.1 ps
+     - 0
+     - 0
+     - 
+     - 

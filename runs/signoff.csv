@@ -28,6 +28,35 @@ vertex_compactor,setup_slack_ns,0.015741
 vertex_compactor,synth_cells,49353
 vertex_compactor,timed_endpoints,30055
 vertex_compactor,wire_length_um,330994
+vertex_compactor-1100,bench_beats1_block_cycles,16
+vertex_compactor-1100,bench_beats1_late_response_block_cycles,16
+vertex_compactor-1100,bench_beats2_block_cycles,32
+vertex_compactor-1100,bench_beats3_block_cycles,48
+vertex_compactor-1100,bench_beats4_block_cycles,64
+vertex_compactor-1100,bench_beats4_late_response_block_cycles,64
+vertex_compactor-1100,bench_beats_switch_lost_cycles,0
+vertex_compactor-1100,bench_block_cycles,64
+vertex_compactor-1100,bench_idle_end_ns,787.69
+vertex_compactor-1100,bench_idle_start_ns,242.89
+vertex_compactor-1100,bench_lanes,8
+vertex_compactor-1100,bench_load_end_ns,2890.62
+vertex_compactor-1100,bench_load_start_ns,1031.03
+vertex_compactor-1100,bench_mixed_block_cycles,66.44
+vertex_compactor-1100,bench_short_block_cycles,64
+vertex_compactor-1100,block_throughput,512
+vertex_compactor-1100,cell_area_um2,7357.97
+vertex_compactor-1100,core_area_um2,20693.4
+vertex_compactor-1100,die_area_um2,21972.7
+vertex_compactor-1100,excepted_endpoints,731
+vertex_compactor-1100,exceptions,11
+vertex_compactor-1100,hold_slack_ns,0.005864
+vertex_compactor-1100,max_delays_ns,13.066
+vertex_compactor-1100,period_ns,0.908
+vertex_compactor-1100,power_mw,147.942
+vertex_compactor-1100,setup_slack_ns,0.020676
+vertex_compactor-1100,synth_cells,51245
+vertex_compactor-1100,timed_endpoints,30015
+vertex_compactor-1100,wire_length_um,334245
 vertex_compactor-eco,bench_beats1_block_cycles,16
 vertex_compactor-eco,bench_beats1_late_response_block_cycles,16
 vertex_compactor-eco,bench_beats2_block_cycles,32
