@@ -318,9 +318,12 @@ within this table.
      - high
      - Registers whose enable depends on ``axi_awready`` or ``axi_wready`` stay out of the clock gates, with the
        ready as the last select into them and those multiplexers mapped on their own, and the ready inputs'
-       buffers stand at their pins. No RTL change was needed, so no proof at the ports is due
-     - Runs speed_1 to speed_6 (``axi_awready`` from -90.8 to -17.9 ps after the tree's repair); sign-off of
-       vertex_compactor-1100, whose RTL check proves the netlist equal to the base RTL
+       buffers stand at their pins. After routing the ready paths still missed (speed_8: -17.8 ps), because the
+       tree clocked their registers up to 75 ps before the mean arrival from which the port budgets count; their
+       clock leaves now get two delay buffers. No RTL change was needed, so no proof at the ports is due
+     - Runs speed_1 to speed_6 (``axi_awready`` from -90.8 to -17.9 ps after the tree's repair), speed_8 and
+       speed_9 (ready inputs +26 ps after the tree's repair, +20.7 ps routed at sign-off); sign-off of
+       vertex_compactor-1100 on speed_9, whose RTL check proves the netlist equal to the base RTL
    * - S2
      - The starting utilization must stay at 46 +/- 1% in the base's core, which leaves about 160 um2 of cells;
        the delay-mapping synthesis script costs about 28% of area
@@ -341,7 +344,7 @@ within this table.
      - medium
      - Feasibility is judged after the tree's setup repair at SS, with scan flops, clock gates, OCV and uncertainty
        in, by unit and with each ready input on its own (``scripts/speed/unit_paths.tcl``). Routing started at
-       -17.9 ps, within the 45 ps asked for
+       -17.9 ps (speed_7), -6.5 ps (speed_8) and +17.9 ps (speed_9), each within the 45 ps asked for
      - Runs speed_1 to speed_6
    * - S5
      - Building the speed grade after the three released revisions would add about 106 minutes to the release run

@@ -76,6 +76,62 @@ so the adjacent logic's budget does not change. The chip must re-time the arcs o
 clock-to-output and setup figure and the clock insertion differ from the base's, and its SRAMs are counted at 3.3 mW
 each in the power budget.
 
+``make handoff-speed-pins`` found the two abstracts equal on the database of run speed_9 (``compare_pins: 794 pins
+with 836 shapes and the size 174.636 x 125.82 are equal``), and its test fails on a moved, relayered or missing pin
+and on a changed size. ``make handoff-speed-arcs`` compares each corner's model with the base's
+(``scripts/handoff/compare_arcs.py``: the worst of each kind of arc by port group, in ps, reference the base of
+release_3's database, candidate the speed grade of speed_9). These are the figures that the chip re-times, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, arc
+     - Ports
+     - Base, worst
+     - Speed grade, worst
+     - Largest change on one port
+   * - ``axi`` clock to output
+     - 338
+     - 815.5
+     - 834.1
+     - +132.1 (``axi_wdata[26]``: the W data registers are clocked about 45 ps later)
+   * - ``axi`` setup (``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp[1]``)
+     - 4
+     - -1.3
+     - -81.2
+     - -79.9
+   * - ``vtx`` setup, hold
+     - 260
+     - 85.1, 254.0
+     - -7.7, 260.9
+     - -92.8, -32.6
+   * - ``desc`` clock to output, setup
+     - 52, 1
+     - 870.4, 82.9
+     - 842.8, 9.0
+     - -78.5, -73.9
+   * - ``ahb`` clock to output, setup, hold
+     - 34, 50, 50
+     - 483.1, 558.4, 308.0
+     - 480.6, 504.4, 233.9
+     - -19.6, -103.1, -74.1
+   * - ``scan`` setup, hold; ``rst_n`` setup
+     - 8, 8; 1
+     - -25.3, 275.3; -50.2
+     - -21.6, 259.4; -56.1
+     - +29.2, -27.4; -5.9
+
+At TT the largest changes are +91.4 ps (``axi`` clock to output) and -71.8 ps (``ahb`` setup), and at FF +70.0 and
+-57.8 ps (``axi`` setup). ``make handoff-speed-arcs`` writes the full lists into ``build/handoff/speed`` once the
+speed grade's models pass their checks. The figures above come from models written by the hand-off's own script
+(``scripts/handoff/timing_model.tcl``) into a folder outside ``build/handoff``, because ``make handoff-speed`` stops at
+its clock insertion check at every corner: ``write_timing_model`` counts only register clock pins, and in the speed
+grade the earliest clock sink is an SRAM write clock (``store.banks[5].ram.macro/wclk``), which arrives 22.0 ps at
+SS (11.1 ps at FF) before the earliest pin that the model counts; in the base the earliest sink is a read clock,
+which the model counts. No port arc passes through an SRAM, so the arcs above are not affected, but the models'
+earliest insertion is late by that much, and the speed grade's models, idle and IR reports are not handed over
+until the check passes.
+
 Hand-off views
 --------------
 

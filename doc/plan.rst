@@ -582,7 +582,18 @@ crossbar, the analyzer and both ready inputs, and with SLVT at the swap script's
 (speed_8, built in the release run) takes SLVT onto the cells of paths under 50 ps, up to 26% of the cells, leaving
 two points of the 28% limit to the repairs; idle power had read 5.0% against 15%. It also maps the ready registers'
 multiplexers for area, since the delay script's x2 and SLVT picks had put the starting utilization at 47.02%, over
-its band. After the tree's repair no path inside the block was under +10 ps and one ready path read -6.5 ps.
+its band. After the tree's repair no path inside the block was under +10 ps and one ready path read -6.5 ps. After
+routing the block met inside, but the ready inputs missed by 17.8 ps (``axi_wready``) and 9.7 ps (``axi_awready``),
+and the repair stage stopped in its incremental global route (GRT-0116).
+
+The timing of those paths showed the cause: the port budgets count from the registers' mean clock arrival (406 ps
+at SS), and the tree clocked the registers behind the ready inputs, which hang on the output clock gate's tree, up
+to 75 ps before it. The paths that start at those 704 registers had at least 40 ps of setup slack, so the third
+attempt (speed_9) clocks them later: once the tree is built, every clock leaf that reaches one of them gets two
+BUFx12 delay buffers ahead of them (``flow/ready_clock_delay.tcl``, about 45 ps at SS), before the mode's SDC is read
+again and before the repairs. After the tree's repair the worst path read +17.9 ps and the ready inputs +26 ps;
+routed, +20.7 ps at sign-off, with core skew 72.1 ps. The repair stage of the speed grade passes
+``-allow_congestion`` to its incremental global route, so that such overflow goes to the detailed route.
 
 Spares form 20 small clusters of eight gates (NAND2, NOR2, INV, AO22 and AOI21) on a grid of 5 by 4 over the core, so
 that every register has a cluster within 30 um (``flow/spare_clusters.tcl``). The own checks report the largest

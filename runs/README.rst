@@ -269,3 +269,33 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 0
      - 
      - 
+   * - `speed_8 <speed_8.rst>`_
+     - 1.1 GHz speed grade, attempt 2 (SLVT under 50 ps up to 26%), routed in run release_3 on seven threads;
+       repair stage stopped (GRT-0116)
+     - -17.81 ps (flow's final report, SS)
+     - 
+     - +7.92 ps
+     - 0
+     - 0
+     - 
+     - 
+   * - `release_3 <release_3.rst>`_
+     - ``make signoff`` of all four revisions in one make from a clean checkout (commit 66a5cda): SIGNOFF PASS on
+       the three released revisions with the same figures, own checks pass; the speed grade had no database
+     - +15.7 / +8.3 / +8.3 ps
+     - 0
+     - +3.4 / +9.7 / +9.8 ps
+     - 0
+     - 0
+     - 10,228 / 10,231 / 10,231 um2 (49%)
+     - 55,568 / 55,591 / 55,591
+   * - `speed_9 <speed_9.rst>`_
+     - 1.1 GHz speed grade, attempt 3 (ready registers clocked two delay buffers later), working build, seven
+       threads: SIGNOFF PASS, own checks pass
+     - +20.7 ps (sign-off, SS)
+     - 0
+     - +5.9 ps
+     - 0
+     - 0
+     - 10,354 um2 (51%)
+     - 58,673

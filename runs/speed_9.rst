@@ -56,3 +56,51 @@ After the tree's repair, by unit (``scripts/speed/unit_paths.tcl`` on ``4_cts.od
     ready axi_wready                     -        26.1  to master.load_pointer[1]$_DFF_P_/D
     ready desc_ready                     -        32.5  to descriptors.entry[0].fields_above[5]$_DFF_P_/D
     worst setup slack 17.9 ps
+
+Sign-off
+--------
+
+The routed database was copied into the folders that ``signoff/vertex_compactor_1100.toml`` names (``speed`` for the
+synthesized netlist, equal byte for byte to speed_9's, and ``speed_repair``), with the base database of run
+release_3 as the frozen start, and ``signoff run signoff/vertex_compactor_1100.toml -j 7 --record`` ran with an empty
+pending list::
+
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 4 of 22160 compare points rest on 20000 random cycles (descriptor_address[0],
+            master.boundary_beats[0], master.burst_remaining[0] and 1 more)
+    N/A   record       29 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vertex_compactor-1100: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+From its report: setup +20.676 ps at SS in func (+113.6 at TT, +156.9 at FF), hold +5.864 ps at FF (+19.8 at SS),
+58,673 cells placed, 7,358.0 um2 of cells, 334,245 um of wire, 147.9 mW on the workload, IR drop 2.027% on VSS and
+1.941% on VDD with each SRAM at 3.3 mW, clock skew 69.1 ps and insertion 383.9 ps at SS as sign-off measures them.
+
+Own checks on the same database (``make speed-own-checks``, ``scripts/scan_shift_sim``,
+``scripts/reset_xcheck/reset_xcheck.sh``), all pass::
+
+    idle_power: standard cells 1.708 mW idle, 34.460 mW under load, ratio 5.0% (at most 15%)
+    clock_report: core skew 72.1 ps among the registers on clk at SS (at most 80 ps), PASS   (TT 58.8, FF 51.6)
+    ok   utilization  46.9% (46.0 +/- 1.0): 6581.8 um2 of cells, 132.1 of taps and 2996.2 of macros
+    ok   slvt_share   23.4% of cells (at most 28.0%)
+    ok   spare_distance 20 clusters, 6614 registers; largest distance 24.6 um, limit 30 um
+    scan_shift_sim: 8 chains, 6526 flops, clocks clk ahb_hclk: PASS
+    reset-xcheck PASS
+
+Hand-off
+--------
+
+``make handoff-base handoff-speed`` in the working build wrote the base's views and the speed grade's abstract,
+netlists, GDS, SPEF and SDC, and stopped at the speed grade's SS timing model: its clock insertion check found the
+model's earliest insertion 22.0 ps after the earliest sink, the SRAM write clock of bank 5, which
+``write_timing_model`` does not count (pending row ``handoff:vertex_compactor-1100:clock_insertion``).
+``make handoff-speed-pins`` passed (794 pins, 836 shapes, same size). The arcs that the chip re-times are in the
+integration notes, section Speed grade.
+
+Not done here
+-------------
+
+This database was not built from a clean checkout: the run started from speed_8's placement, copied from release_3's
+build, whose synthesis, floorplan and placement settings are the same. The release run of 1.2 is to rebuild it in one
+make with the other three revisions and show it equal to this one (``runs/release_3.sha256``).
