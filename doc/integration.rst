@@ -122,15 +122,35 @@ release_3's database, candidate the speed grade of speed_9). These are the figur
      - +29.2, -27.4; -5.9
 
 At TT the largest changes are +91.4 ps (``axi`` clock to output) and -71.8 ps (``ahb`` setup), and at FF +70.0 and
--57.8 ps (``axi`` setup). ``make handoff-speed-arcs`` writes the full lists into ``build/handoff/speed`` once the
-speed grade's models pass their checks. The figures above come from models written by the hand-off's own script
-(``scripts/handoff/timing_model.tcl``) into a folder outside ``build/handoff``, because ``make handoff-speed`` stops at
-its clock insertion check at every corner: ``write_timing_model`` counts only register clock pins, and in the speed
-grade the earliest clock sink is an SRAM write clock (``store.banks[5].ram.macro/wclk``), which arrives 22.0 ps at
-SS (11.1 ps at FF) before the earliest pin that the model counts; in the base the earliest sink is a read clock,
-which the model counts. No port arc passes through an SRAM, so the arcs above are not affected, but the models'
-earliest insertion is late by that much, and the speed grade's models, idle and IR reports are not handed over
-until the check passes.
+-57.8 ps (``axi`` setup). ``make handoff-speed-arcs`` writes the full lists into ``build/handoff/speed``.
+
+In the speed grade the earliest sink of ``clk`` is an SRAM write clock (``store.banks[5].ram.macro/wclk``), which
+``write_timing_model`` does not count, since it takes the clock insertion from register clock pins only. The model
+that it writes gives an earliest insertion 22.0 ps (SS), 14.8 ps (TT) and 11.1 ps (FF) later than that sink, which
+the hand-off's insertion check (see Clock insertion) failed at every corner. The hand-off step therefore sets the
+model's ``min_clock_tree_path`` to that sink's arrival where the earliest sink is no register clock pin, and logs
+each figure it sets (``make handoff-speed`` on the database of run speed_9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` earliest insertion (ps), rising edge / falling edge
+     - SS
+     - TT
+     - FF
+   * - As ``write_timing_model`` wrote it
+     - 241.33 / 255.67
+     - 179.11 / 184.29
+     - 144.02 / 144.98
+   * - Set from ``store.banks[5].ram.macro/wclk``
+     - 219.33 / 239.25
+     - 164.29 / 172.07
+     - 132.87 / 135.52
+
+Every other insertion figure of the speed grade's models is ``write_timing_model``'s own and agreed with the sinks
+within 0.01 ps. No port arc passes through an SRAM, so the arcs above are not affected. The arcs in the table above
+were read from models written before this step; the step changes only the ``clk`` pin's ``min_clock_tree_path``
+groups, which ``compare_arcs.py`` does not read.
 
 Hand-off views
 --------------
@@ -409,8 +429,11 @@ and the rest a slower root buffer under its 34 ps edge, and the derate adds 21.8
 is no bound for the chip, since the SRAMs are clocked earlier.
 
 ``write_timing_model`` takes these figures from the timer's register clock pins, which hold each SRAM's ``rclk`` but
-not its ``wclk``. No ``wclk`` is the earliest or latest sink in either database. The hand-off step runs the clock
-report on the revision's database at each corner and holds the model to it in the model's session:
+not its ``wclk``. No ``wclk`` is the earliest or latest sink in the base or the ECO revision's database; in the speed
+grade's, one is the earliest sink of ``clk``, and the hand-off step sets the model's figure from it (see Speed grade
+above). Where a register clock pin is the bound, the figure stays as ``write_timing_model`` wrote it. The hand-off
+step runs the clock report on the revision's database at each corner and holds the model to it in the model's
+session:
 
 - The model's earliest and latest figure of each clock, rising and falling edge, must equal the sinks' arrivals in
   the same session within 0.5 ps.

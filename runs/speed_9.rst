@@ -98,6 +98,19 @@ model's earliest insertion 22.0 ps after the earliest sink, the SRAM write clock
 ``make handoff-speed-pins`` passed (794 pins, 836 shapes, same size). The arcs that the chip re-times are in the
 integration notes, section Speed grade.
 
+In the next session the hand-off step was changed to set a model's insertion figure from the sink where that sink is
+no register clock pin (``scripts/handoff/timing_model.tcl``, section Sinks that the model leaves out). ``make
+handoff-speed`` on this database then passed at all three corners (3 minutes) and set two figures a corner, the
+earliest ``clk`` insertion at the rising and falling edge, for example at SS::
+
+    handoff: ss clk earliest insertion (rise edge) set in the model from 241.33 ps to 219.33 ps, the arrival at store.banks[5].ram.macro/wclk, which is no register clock pin
+    handoff: ss clk earliest insertion (fall edge) set in the model from 255.67 ps to 239.25 ps, the arrival at store.banks[5].ram.macro/wclk, which is no register clock pin
+    handoff: vertex_compactor_ss.lib agrees with the timer and the clock's sinks within 0.5 ps, and the sinks with the clock report within 0.1 ps
+
+The base's models, written again by the changed step, are byte for byte those written before (no figure set), and
+``make handoff-test`` and ``make handoff-speed-arcs`` passed with the arcs given in the integration notes. The pending
+row was removed.
+
 Not done here
 -------------
 

@@ -120,60 +120,6 @@ proc model_value {text port timing_type table load} {
   give_up "the model has no $timing_type arc from clk to $port"
 }
 
-set channel [open $library_file]
-set model [read $channel]
-close $channel
-set tolerance_ps 0.5
-set findings {}
-
-# Clock to output, read at the port's own load, for which the model's table gives the timer's arrival
-set output axi_awvalid
-if {![regexp "pin\\(\"$output\"\\) \\x7b\\s*direction : output;\\s*capacitance : (\[0-9.\]+);" $model -> own_load]} {
-  give_up "the model gives no load for $output"
-}
-foreach edge {rise fall} {
-  set rows [report_rows -${edge}_to [get_ports $output]]
-  set launch [lindex [rows_matching $rows {^clock clk \(rise edge\)$}] 0 1]
-  set arrival [lindex [rows_matching $rows {^data arrival time$}] 0 1]
-  if {$launch eq "" || $arrival eq ""} {
-    give_up "the timer's path to $output ($edge) lacks a row"
-  }
-  set timer [expr {$arrival - $launch}]
-  set value [model_value $model $output rising_edge cell_$edge $own_load]
-  lappend findings [list "$output clock to output ($edge)" $value $timer]
-}
-set budget_load_ff 10.0
-set budget_delay [model_value $model $output rising_edge cell_rise [expr {$own_load + $budget_load_ff}]]
-
-# Setup of an input: its path from the port, less the capture clock's arrival, plus the register's setup time
-set input axi_awready
-foreach edge {rise fall} {
-  set rows [report_rows -${edge}_from [get_ports $input]]
-  set start [lindex [rows_matching $rows {^input external delay$}] 0 1]
-  set arrival [lindex [rows_matching $rows {^data arrival time$}] 0 1]
-  set capture [lindex [rows_matching $rows {^clock network delay}] 1 0]
-  set setup [lindex [rows_matching $rows {setup time$}] 0 0]
-  if {$start eq "" || $arrival eq "" || $capture eq "" || $setup eq ""} {
-    give_up "the timer's path from $input ($edge) lacks a row"
-  }
-  set timer [expr {$arrival - $start - $capture - $setup}]
-  set value [model_value $model $input setup_rising ${edge}_constraint 0]
-  lappend findings [list "$input setup ($edge)" $value $timer]
-}
-
-set failures 0
-foreach finding $findings {
-  lassign $finding what value timer
-  set difference [expr {$value - $timer}]
-  if {abs($difference) > $tolerance_ps} {
-    incr failures
-  }
-  puts [format "handoff: %s %s, model %.2f ps, timer %.2f ps without derates, difference %+.2f ps" $corner $what \
-    $value $timer $difference]
-}
-puts [format "handoff: %s %s clock to output %.2f ps (rise) with no load outside, %.2f ps with %.1f fF" $corner \
-  $output [lindex $findings 0 1] $budget_delay $budget_load_ff]
-
 # CLOCK INSERTION
 
 # The sinks as the clock report counts them: the register clock pins outside the SRAMs, and both clock pins (rclk
@@ -239,20 +185,148 @@ foreach clock $clocks {
   if {![regexp -line "^create_clock -name $clock -period (\[0-9.\]+) \\\[get_ports" $sdc -> period]} {
     give_up "[file tail $folder/vertex_compactor.func.sdc] gives $clock no plain create_clock"
   }
-  foreach edge {rise fall} {
-    set offset [expr {$edge eq "rise" ? 0.0 : $period / 2}]
-    set earliest {}
-    set latest {}
-    foreach {kind pin} $sinks($clock) {
-      set early [sink_arrival $pin min $edge $offset]
-      set late [sink_arrival $pin max $edge $offset]
-      if {$earliest eq "" || $early < [lindex $earliest 0]} {
-        set earliest [list $early [get_full_name $pin]]
-      }
-      if {$latest eq "" || $late > [lindex $latest 0]} {
-        set latest [list $late [get_full_name $pin]]
+  set periods($clock) $period
+}
+
+# The earliest and latest sink of a clock at one edge, without derates: {arrival name} of each
+proc sink_bounds {clock edge} {
+  set offset [expr {$edge eq "rise" ? 0.0 : $::periods($clock) / 2}]
+  set earliest {}
+  set latest {}
+  foreach {kind pin} $::sinks($clock) {
+    set early [sink_arrival $pin min $edge $offset]
+    set late [sink_arrival $pin max $edge $offset]
+    if {$earliest eq "" || $early < [lindex $earliest 0]} {
+      set earliest [list $early [get_full_name $pin]]
+    }
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late [get_full_name $pin]]
+    }
+  }
+  return [list $earliest $latest]
+}
+
+# SINKS THAT THE MODEL LEAVES OUT
+
+# write_timing_model takes a clock's min_clock_tree_path and max_clock_tree_path from the register clock pins
+# (all_registers -clock_pins), which leaves out each SRAM's write clock wclk. Where a clock's earliest or latest
+# sink at an edge is such a pin, the written model's scalar is set to that sink's arrival without derates, and a
+# line says so. A bound that a register clock pin sets is left as written, so that the comparison below still
+# judges write_timing_model's own figure there; for a bound set here it only reads back the value written. A model
+# named in HANDOFF_MODEL is never changed.
+proc set_model_insertion {text port timing_type table value} {
+  set start [string first "pin(\"$port\")" $text]
+  if {$start < 0} {
+    give_up "the model has no pin $port"
+  }
+  set pin [braced $text $start]
+  set pin_open [string first "\{" $text $start]
+  foreach match [regexp -all -indices -inline {timing\(\)} $pin] {
+    set timing [braced $pin [lindex $match 0]]
+    if {![regexp "timing_type : $timing_type;" $timing] || ![regexp {timing_sense : positive_unate;} $timing]} {
+      continue
+    }
+    set timing_start [expr {$pin_open + [string first "\{" $pin [lindex $match 0]]}]
+    if {![regexp -indices "$table\\(scalar\\) \\x7b\\s*values\\(\"(\[^\"\]*)\"\\);" $timing -> range]} {
+      break
+    }
+    lassign $range first last
+    return [string replace $text [expr {$timing_start + $first}] [expr {$timing_start + $last}] \
+      [format %.5f $value]]
+  }
+  give_up "the model gives $port no $timing_type $table to set"
+}
+
+if {![info exists ::env(HANDOFF_MODEL)]} {
+  set channel [open $library_file]
+  set written [read $channel]
+  close $channel
+  set changed 0
+  foreach clock $clocks {
+    set counted [lmap pin [all_registers -clock $clock -clock_pins] {get_full_name $pin}]
+    foreach edge {rise fall} {
+      lassign [sink_bounds $clock $edge] earliest latest
+      set bounds [list earliest min_clock_tree_path $earliest latest max_clock_tree_path $latest]
+      foreach {bound timing_type sink} $bounds {
+        lassign $sink measured name
+        if {$name in $counted} {
+          continue
+        }
+        set before [model_insertion $written $clock $timing_type cell_$edge]
+        set written [set_model_insertion $written $clock $timing_type cell_$edge $measured]
+        incr changed
+        puts [format "handoff: %s %s %s insertion (%s edge) set in the model from %.2f ps to %.2f ps, the arrival at\
+          %s, which is no register clock pin" $corner $clock $bound $edge $before $measured $name]
       }
     }
+  }
+  if {$changed > 0} {
+    set channel [open $library_file w]
+    puts -nonewline $channel $written
+    close $channel
+  }
+  puts "handoff: $changed clock insertion figures of the model set from sinks that write_timing_model leaves out"
+}
+
+set channel [open $library_file]
+set model [read $channel]
+close $channel
+set tolerance_ps 0.5
+set findings {}
+
+# Clock to output, read at the port's own load, for which the model's table gives the timer's arrival
+set output axi_awvalid
+if {![regexp "pin\\(\"$output\"\\) \\x7b\\s*direction : output;\\s*capacitance : (\[0-9.\]+);" $model -> own_load]} {
+  give_up "the model gives no load for $output"
+}
+foreach edge {rise fall} {
+  set rows [report_rows -${edge}_to [get_ports $output]]
+  set launch [lindex [rows_matching $rows {^clock clk \(rise edge\)$}] 0 1]
+  set arrival [lindex [rows_matching $rows {^data arrival time$}] 0 1]
+  if {$launch eq "" || $arrival eq ""} {
+    give_up "the timer's path to $output ($edge) lacks a row"
+  }
+  set timer [expr {$arrival - $launch}]
+  set value [model_value $model $output rising_edge cell_$edge $own_load]
+  lappend findings [list "$output clock to output ($edge)" $value $timer]
+}
+set budget_load_ff 10.0
+set budget_delay [model_value $model $output rising_edge cell_rise [expr {$own_load + $budget_load_ff}]]
+
+# Setup of an input: its path from the port, less the capture clock's arrival, plus the register's setup time
+set input axi_awready
+foreach edge {rise fall} {
+  set rows [report_rows -${edge}_from [get_ports $input]]
+  set start [lindex [rows_matching $rows {^input external delay$}] 0 1]
+  set arrival [lindex [rows_matching $rows {^data arrival time$}] 0 1]
+  set capture [lindex [rows_matching $rows {^clock network delay}] 1 0]
+  set setup [lindex [rows_matching $rows {setup time$}] 0 0]
+  if {$start eq "" || $arrival eq "" || $capture eq "" || $setup eq ""} {
+    give_up "the timer's path from $input ($edge) lacks a row"
+  }
+  set timer [expr {$arrival - $start - $capture - $setup}]
+  set value [model_value $model $input setup_rising ${edge}_constraint 0]
+  lappend findings [list "$input setup ($edge)" $value $timer]
+}
+
+set failures 0
+foreach finding $findings {
+  lassign $finding what value timer
+  set difference [expr {$value - $timer}]
+  if {abs($difference) > $tolerance_ps} {
+    incr failures
+  }
+  puts [format "handoff: %s %s, model %.2f ps, timer %.2f ps without derates, difference %+.2f ps" $corner $what \
+    $value $timer $difference]
+}
+puts [format "handoff: %s %s clock to output %.2f ps (rise) with no load outside, %.2f ps with %.1f fF" $corner \
+  $output [lindex $findings 0 1] $budget_delay $budget_load_ff]
+
+
+# Each bound in the model against the clock's sinks
+foreach clock $clocks {
+  foreach edge {rise fall} {
+    lassign [sink_bounds $clock $edge] earliest latest
     foreach {bound timing_type sink} [list earliest min_clock_tree_path $earliest latest max_clock_tree_path $latest] {
       lassign $sink measured name
       set value [model_insertion $model $clock $timing_type cell_$edge]
