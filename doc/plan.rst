@@ -579,7 +579,7 @@ changed, since the reports showed no path that needed them.
 
 The first routed attempt (speed_7) missed by 18.8 ps at sign-off, with the misses spread over the packer, the read
 crossbar, the analyzer and both ready inputs, and with SLVT at the swap script's cap of 20%. The second attempt
-(speed_8, built in the release run) takes SLVT onto the cells of paths under 50 ps, up to 26% of the cells, leaving
+(speed_8, built in run release_3) takes SLVT onto the cells of paths under 50 ps, up to 26% of the cells, leaving
 two points of the 28% limit to the repairs; idle power had read 5.0% against 15%. It also maps the ready registers'
 multiplexers for area, since the delay script's x2 and SLVT picks had put the starting utilization at 47.02%, over
 its band. After the tree's repair no path inside the block was under +10 ps and one ready path read -6.5 ps. After
@@ -601,6 +601,7 @@ distance.
 
 ``make signoff`` builds the speed grade beside the base chain as a second make on seven threads, so that both use
 the 15 cores and at most two detailed routes run at once. Its sign-off follows once both have finished, since its
-frozen items are compared with the base database. Its configuration keeps ``ports``, ``pins``, ``pin_order``,
+frozen items are compared with the base database. In the release run of 1.2 (run release_4, 200 minutes) this make
+built the speed grade from a clean checkout byte for byte as speed_9 and signed off all four revisions. Its configuration keeps ``ports``, ``pins``, ``pin_order``,
 ``outline`` and the M8 and V7 layers frozen against the base, which proves the drop-in. With V7 frozen the M7 straps
 cannot move either, so the grid script keeps its M7 and M8 stripes.

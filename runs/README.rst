@@ -299,3 +299,13 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 0
      - 10,354 um2 (51%)
      - 58,673
+   * - `release_4 <release_4.rst>`_
+     - Release run of 1.2: ``make signoff`` of all four revisions in one make from a clean checkout (commit
+       717bcb6), SIGNOFF PASS on all four, own checks pass, every netlist and DEF byte for byte as before
+     - +15.7 / +8.3 / +8.3 / +20.7 ps
+     - 0
+     - +3.4 / +9.7 / +9.8 / +5.9 ps
+     - 0
+     - 0
+     - 10,228 / 10,231 / 10,231 / 10,354 um2
+     - 55,568 / 55,591 / 55,591 / 58,673
