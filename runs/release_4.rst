@@ -155,8 +155,18 @@ Two mutants survive in every revision, as before.
 Hand-off
 --------
 
-``make handoff`` was not run in this clone. The speed grade's database here is byte for byte the working build's
-speed_9 database (same ``6_final.odb`` hash), on which ``make handoff-speed``, ``make handoff-speed-pins`` and ``make
-handoff-speed-arcs`` passed at commit 717bcb6 (``runs/speed_9.rst``); the base's netlist and DEF equal those of the
-working build's base database, on which ``make handoff-base`` and ``make handoff-test`` passed at that commit. The
-1.0 ECO and ID revisions' views were not written again with the changed hand-off step.
+After the release bars, ``make handoff handoff-test handoff-speed-pins handoff-speed-arcs`` ran in the clone on four
+threads (07:06 to 07:44, 2,259 s, exit 0). It wrote the views of all four revisions. Every model agreed with the
+timer and the clock's sinks within 0.5 ps and the sinks with the clock report within 0.1 ps, at SS, TT and FF. The
+hand-off step set no insertion figure of the base, 1.0 ECO or ID revision's models, and two a corner of the speed
+grade's, the earliest ``clk`` insertion from ``store.banks[5].ram.macro/wclk``::
+
+    handoff: ss clk earliest insertion (rise edge) set in the model from 241.33 ps to 219.33 ps, the arrival at store.banks[5].ram.macro/wclk, which is no register clock pin
+    handoff: tt clk earliest insertion (rise edge) set in the model from 179.11 ps to 164.29 ps, the arrival at store.banks[5].ram.macro/wclk, which is no register clock pin
+    handoff: ff clk earliest insertion (rise edge) set in the model from 144.02 ps to 132.87 ps, the arrival at store.banks[5].ram.macro/wclk, which is no register clock pin
+    compare_pins: 794 pins with 836 shapes and the size 174.636 x 125.82 are equal
+
+``make handoff-test`` failed its comparison on the late model and the late clock report as it should, and the pins
+test failed on a moved, relayered and missing pin and a changed size. The base's and the speed grade's models are
+byte for byte those written in the working build, so the arcs that the chip re-times (integration notes, section
+Speed grade) are this run's too: at SS ``axi`` clock to output +132.1 ps, ``ahb`` setup -103.1 ps.
