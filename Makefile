@@ -161,9 +161,9 @@ early: $(RESULTS)/3_place.odb
 # found fails the check, as do unconstrained endpoints, illegal macros and unconnected supplies.
 flow-ci: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_func CHECK_SDC=constraints/func.sdc \
-	    SCAN_ENABLE_FREE=0 CHECK_UNCONSTRAINED=1
+	    SCAN_ENABLE_FREE=0
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks.tcl RUN_LOG_NAME_STEM=checks_shift CHECK_SDC=constraints/shift.sdc \
-	    SCAN_ENABLE_FREE=0 CHECK_UNCONSTRAINED=0
+	    SCAN_ENABLE_FREE=0
 	! grep -H -E "STA-0[0-9]{3} .*not found" $(LOGS)/[1-3]_*.log
 
 # Worst paths at each corner with derates and uncertainty, design rules, cell count and Vt mix.

@@ -6,8 +6,15 @@ source constraints/common.sdc
 
 # Scan shift holds scan_mode and scan_en high.
 set_case_analysis 1 [get_ports scan_mode]
-# Scan shift holds scan_en high.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift holds scan_en high. OpenSTA passes no clock through an ICG whose test enable is held at 1, which would
+# leave every register behind a clock gate unclocked, so the value is held at the scan flops' SE pins, where it selects
+# the scan input, and the gates' test enables stay free: with either value they pass the clock. The synthesized netlist
+# has no scan flops, and scan_en is then left free.
+set scan_flop_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] \
+    -filter "lib_pin_name == SE"]
+if {[llength $scan_flop_enables]} {
+    set_case_analysis 1 $scan_flop_enables
+}
 
 # PORT BUDGETS
 

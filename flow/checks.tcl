@@ -18,9 +18,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 sta::with_output_to_variable setup_messages { check_setup -verbose }
 puts $setup_messages
-# In shift mode every root and leaf gate has its test enable held high, and OpenSTA passes no clock through an
-# ICG so held, so the registers behind them show as unconstrained. Only the functional run judges them.
-if {$::env(CHECK_UNCONSTRAINED) && [string trim $setup_messages] ne ""} {
+if {[string trim $setup_messages] ne ""} {
     lappend failures "check_setup: [lindex [split [string trim $setup_messages] \n] 0]"
 }
 

@@ -84,20 +84,44 @@ module ahb_registers #(
     always @(posedge hclk) begin
         if (~hresetn) begin
             ctrl_enable <= 1'b0;
-            base <= 34'd0;
-            limit <= 34'd0;
-            awcache <= 4'd0;
-            awprot <= 3'd0;
             axi_error <= 1'b0;
             stream_error <= 1'b0;
         end else begin
             ctrl_enable <= ctrl_enable_next;
+            axi_error <= axi_error_next;
+            stream_error <= stream_error_next;
+        end
+    end
+
+    // CONFIGURATION
+
+    // The core copies BASE, LIMIT and AXI_ATTRIBUTES at the third core edge
+    // after ENABLE rises, so a fabric reset clears them only once ENABLE has
+    // been 0 for two fabric cycles: in a fabric cycle with ENABLE 1, or in the
+    // one after it, the clear waits in clear_pending. Writes are locked for
+    // 32 cycles after a reset, so none comes between.
+    reg         enable_was_set;     // ENABLE in the previous cycle
+    reg         clear_pending;
+
+    wire        clear_request = ~hresetn | clear_pending;
+    wire        clear_configuration = clear_request & ~ctrl_enable & ~enable_was_set;
+
+    always @(posedge hclk) begin
+        enable_was_set <= ctrl_enable;
+        clear_pending <= clear_request & ~clear_configuration;
+    end
+
+    always @(posedge hclk) begin
+        if (clear_configuration) begin
+            base <= 34'd0;
+            limit <= 34'd0;
+            awcache <= 4'd0;
+            awprot <= 3'd0;
+        end else if (hresetn) begin
             base <= base_next;
             limit <= limit_next;
             awcache <= awcache_next;
             awprot <= awprot_next;
-            axi_error <= axi_error_next;
-            stream_error <= stream_error_next;
         end
     end
 
@@ -105,16 +129,14 @@ module ahb_registers #(
     // CORE_ENABLED is a snapshot that lags the core, so it can still read 0
     // after a short enable pulse that the core has taken. A configuration
     // write is therefore taken only from the 32nd cycle after ENABLE was last
-    // 1, when the count below saturates at 31. The count starts expired after
-    // reset, because ENABLE is 0 then.
-    reg  [4:0]  disabled_cycles;    // cycles since ENABLE was last 1, saturating
+    // 1, when the count below saturates at 31. A fabric reset restarts the
+    // count, since the snapshot it clears can lag a core that still runs.
+    reg  [4:0]  disabled_cycles;    // cycles since ENABLE was last 1 or since reset, saturating
 
     wire        enable_settled = &disabled_cycles;
 
     always @(posedge hclk) begin
-        if (~hresetn) begin
-            disabled_cycles <= 5'd31;
-        end else if (ctrl_enable) begin
+        if (~hresetn | ctrl_enable) begin
             disabled_cycles <= 5'd0;
         end else if (~enable_settled) begin
             disabled_cycles <= disabled_cycles + 5'd1;
@@ -128,7 +150,9 @@ module ahb_registers #(
     wire [3:0]  index = haddr[5:2];
 
     wire        configuration = in_window & ((index == BASE_LOW) | (index == BASE_HIGH) | (index == LIMIT_LOW) | (index == LIMIT_HIGH) | (index == AXI_ATTRIBUTES));
-    wire        locked = ctrl_enable_next | status_core_enabled | ~enable_settled;
+    // ENABLE as it is now and as it will be after the transfer in its data
+    // phase both lock, so a write in the last cycle of an enable pulse is refused.
+    wire        locked = ctrl_enable | ctrl_enable_next | status_core_enabled | ~enable_settled;
     wire        size_error = hsize != 3'b010;
     wire        access_error = access & (size_error | (hwrite & configuration & locked));
 

@@ -33,24 +33,37 @@ module status_crossing (
     // CORE SIDE SNAPSHOT
 
     // The snapshot is loaded only while the request and its returned
-    // acknowledge are both low, so it is stable whenever the fabric side
-    // copies it.
+    // acknowledge are both low, so it is still whenever the fabric side
+    // copies it. A core reset clears the request, which the fabric can still
+    // see high and copy up to three fabric cycles later, so neither reset
+    // changes the snapshot, and it is loaded again only from the 15th core
+    // cycle after a core reset, by which time the acknowledge of such a copy
+    // has returned.
     reg  [106:0] snapshot;
     reg          snapshot_request;
+    reg  [3:0]   reset_cycles;      // core cycles since the core reset, saturating
     wire         snapshot_acknowledge_sync;
     wire [1:0]   error_acknowledge_sync;
 
-    wire         snapshot_load = ~snapshot_request & ~snapshot_acknowledge_sync;
+    wire         reset_settled = &reset_cycles;
+    wire         snapshot_load = reset_settled & ~snapshot_request & ~snapshot_acknowledge_sync;
 
     always @(posedge clk) begin
         if (reset) begin
-            snapshot <= 107'd0;
+            reset_cycles <= 4'd0;
+        end else if (~reset_settled) begin
+            reset_cycles <= reset_cycles + 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
             snapshot_request <= 1'b0;
         end else begin
-            if (snapshot_load) begin
-                snapshot <= {core_busy, core_full, core_active, core_write_pointer, core_block_count, core_byte_count};
-            end
             snapshot_request <= snapshot_load | (snapshot_request & ~snapshot_acknowledge_sync);
+        end
+        if (~reset & snapshot_load) begin
+            snapshot <= {core_busy, core_full, core_active, core_write_pointer, core_block_count, core_byte_count};
         end
     end
 
@@ -100,9 +113,15 @@ module status_crossing (
 
     assign status_core_in_reset = ~rst_n_sync;
 
+    // The acknowledge follows the synchronized request in reset too, so the
+    // fabric copies only a request that rises after the reset, and a fabric
+    // reset never returns an acknowledge that the core has not earned.
+    always @(posedge hclk) begin
+        snapshot_acknowledge <= snapshot_request_sync;
+    end
+
     always @(posedge hclk) begin
         if (~hresetn) begin
-            snapshot_acknowledge <= 1'b0;
             status_busy <= 1'b0;
             status_full <= 1'b0;
             status_core_enabled <= 1'b0;
@@ -110,7 +129,6 @@ module status_crossing (
             status_block_count <= 32'd0;
             status_byte_count <= 32'd0;
         end else begin
-            snapshot_acknowledge <= snapshot_request_sync;
             if (snapshot_request_sync & ~snapshot_acknowledge) begin
                 {status_busy, status_full, status_core_enabled, status_write_pointer, status_block_count, status_byte_count} <= snapshot;
             end

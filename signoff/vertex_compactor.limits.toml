@@ -97,6 +97,16 @@ figure = "block_throughput"           # a 32-component block in 512/lanes cycles
 value = "bench_block_cycles * bench_lanes"
 max = 512.0
 
+[[goal]]
+figure = "block_throughput_late_responses"    # the same, every plane at 29 bits, write responses as late as the interface allows
+value = "bench_max_beats4_late_response_block_cycles * bench_lanes"
+max = 512.0
+
+[[goal]]
+figure = "one_beat_block_cycles_late_responses"    # 8-component blocks at the input's rate, under the same conditions
+value = "bench_max_beats1_late_response_block_cycles"
+max = 16.0
+
 # OUTLINE
 
 [[goal]]

@@ -107,10 +107,10 @@ reason = "CTRL.ENABLE into the core; four-phase request and acknowledge levels o
 scheme = "qualified"
 from = ["status.snapshot"]
 to = ["registers.status_block_count", "registers.status_busy", "registers.status_byte_count", "registers.status_core_enabled", "registers.status_full", "registers.status_write_pointer"]
-reason = "the snapshot is held in the core from its request until the acknowledge returns, and the fabric loads it on the synchronized request"
+reason = "no reset changes the snapshot, and it is loaded only while its request and the returned acknowledge are low, and after a core reset, which clears the request, only from the 15th core cycle, when the acknowledge of any copy has returned; the fabric loads it on the synchronized request's rise"
 
 [[crossing]]
 scheme = "qualified"
 from = ["base", "control.limit", "awcache", "awprot"]
 to = ["control.shadow_base", "control.shadow_limit", "control.shadow_awcache", "control.shadow_awprot"]
-reason = "the configuration is locked while the core runs and for 32 fabric cycles after an enable, and the core copies it on the synchronized enable's rise"
+reason = "a write to the configuration is refused while the core runs and for 32 fabric cycles after an enable or a fabric reset, a fabric reset clears it only once ENABLE has been 0 for two fabric cycles, and the core copies it at the third core edge after the enable rises"
