@@ -240,8 +240,12 @@ Registers and domain crossing
 
 The register file and the AHB-Lite slave are on ``ahb_hclk``. CTRL.ENABLE crosses into the core domain through a
 ``sync_cell``. BASE, LIMIT and the AXI attributes are static while the core runs: they take a write only while
-CTRL.ENABLE is 0 and STATUS.CORE_ENABLED is 0. The core copies them into shadow registers in the cycle its synchronized
-enable is seen rising, and uses only the copy, so the crossing is qualified by the enable synchronizer.
+CTRL.ENABLE is 0, both as it is and as it will be after the transfer in its data phase, STATUS.CORE_ENABLED is 0, and
+32 fabric cycles have passed since ENABLE was last 1 and since the fabric reset. The core copies them into shadow
+registers at the third core edge after ENABLE rises, in the cycle its synchronized enable is seen rising, and uses only
+the copy, so the crossing is qualified by the enable synchronizer. A fabric reset clears them only once ENABLE has been
+0 for two fabric cycles (``clear_pending`` holds the clear until then), so a reset right after a short enable pulse
+cannot change them under the core's copy.
 
 ``core_control`` arms the core only after it has seen the synchronized enable low for two cycles following a core reset.
 A core reset alone, with CTRL.ENABLE still 1, therefore leaves the core disabled until software writes ENABLE to 0 and
@@ -249,7 +253,12 @@ back to 1 (second review, case 5). When the synchronized enable falls, the core 
 finish the bursts that it has issued, then clears every datapath unit for one cycle and reports itself disabled. Blocks
 whose descriptor has not been sent are dropped.
 
-Status and counters return through a snapshot register and a four-phase handshake. Error conditions are held in the core
+Status and counters return through a snapshot register and a four-phase handshake. The core loads the snapshot only
+while its request and the returned acknowledge are both low, and no reset changes it. A core reset clears the request,
+which the fabric can still see and copy up to three fabric cycles later, so after a core reset the core waits 15 core
+cycles (``reset_cycles``) before it loads again, by which time the acknowledge of such a copy has returned. The fabric's
+acknowledge follows the synchronized request in reset too, so it copies only a request that rises after its reset.
+Error conditions are held in the core
 as pending levels until a synchronized acknowledge returns (a four-phase handshake whose idle level is 0), and errors
 that arrive while one is pending merge into it, kept for one further request after the handshake. An error raised while
 the fabric domain is in reset is lost, since the sticky bits are being reset. A reset of either side returns the request or the acknowledge to 0 and
@@ -277,7 +286,10 @@ Clocks, resets and modes
      - 10 ns
      - 75 ps / 8 ps
 
-The two clocks are asynchronous. SDC clock names equal the port names. The modes are ``func`` and ``shift``.
+The two clocks are asynchronous. SDC clock names equal the port names. The modes are ``func`` and ``shift``. Shift
+mode holds ``scan_en`` at 1 on the scan flops' SE pins and leaves it free at the clock gates' test enables, because
+OpenSTA passes no clock through an ICG whose test enable is held at 1. Every scan flop is then clocked at the shift
+period, and sign-off's setup and hold in shift cover every chain.
 
 ``ahb_hresetn`` is synchronous to ``ahb_hclk`` and resets the fabric domain directly, so the slave takes an access in the
 first cycle after release. ``rst_n`` comes from outside the fabric's control. It reaches the core domain through a

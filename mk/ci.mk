@@ -5,7 +5,7 @@
 # Two halves side by side: the tests on seven threads, and the placement of the base (eight threads) with the checks
 # that read it. The placement's log is shown when both have ended; either half failing fails CI.
 CI_TESTS = sram-model-test model-test eco-model-test eco-id-model-test eco-id-tests handoff-arcs-test manifest-test \
-           bench-signoff eco-bench-signoff eco-id-bench-signoff
+           crossing-test bench-signoff eco-bench-signoff eco-id-bench-signoff
 CI_FLOW  = flow-ci early floorplan-check
 BENCH_THREADS ?= 8
 
