@@ -133,10 +133,16 @@ vertex is still taken with its full beat count and the block closes after it.
 ``vtx_beats`` is sampled on the first beat of each block. A different value on a later vertex's first beat in the same
 block sets the STREAM_ERROR event, and the block keeps its first beat count.
 
-The stream may pause at any beat (``vtx_valid`` low). ``vtx_ready`` may be low at any time. After the core has been idle,
-``vtx_ready`` rises two cycles after ``vtx_valid`` (a wake bubble). In steady state, a block of any beat count is accepted
-at one beat a cycle while its planes code to at most 29 bits. Wider planes can cost a cycle each. A short block costs as
-many cycles inside as a full one (``16 x (vtx_beats + 1)``), so a stream of very short draws runs below the beat rate.
+Either stream error raises the STREAM_ERROR event when its beat is written into the plane store. Behind a full store
+that can be long after the beat was taken, but it is always before the block's first write address.
+
+The stream may pause at any beat, also before a presented beat is taken (``vtx_valid`` low). ``vtx_ready`` may be low
+at any time. After the core has been idle, ``vtx_ready`` rises two cycles after ``vtx_valid`` (a wake bubble). Right
+after an enable the bubble is up to four cycles, counted from the later of the cycle in which ``vtx_valid`` rises and
+the cycle that ends with the core's copy of its configuration. In steady state, a block of any beat count is accepted
+at one beat a cycle while its planes code to at most 29 bits and write responses come within the times given under
+AXI4 write master. Wider planes can cost a cycle each. A short block costs as many cycles inside as a full one
+(``16 x (vtx_beats + 1)``), so a stream of very short draws runs below the beat rate.
 
 Descriptor link
 ---------------
@@ -159,7 +165,7 @@ descriptors not yet sent.
    * - 49 to 48
      - Beats for each vertex less one
    * - 50
-     - End of draw (the block ended with ``vtx_last``)
+     - End of draw (the block ended with ``vtx_last``, also when ``vtx_last`` came early)
    * - 51
      - Error: some write of this block had a SLVERR or DECERR response
    * - 63 to 52
@@ -173,16 +179,21 @@ AXI4 write master
 Blocks are written one after another from BASE upward, each at the address where the previous one ended. Each block is
 written as INCR bursts of 32-byte beats (``axi_awsize`` 5, ``axi_awburst`` 1, ``axi_wstrb`` all ones) that end at every
 512-byte address boundary and at the block's end. When a block has an odd number of coded words, one more beat of zeros
-is written, so every block is a multiple of 64 bytes. The ECO revision writes no such beat. ``axi_awcache`` and ``axi_awprot`` come from AXI_ATTRIBUTES as the core
-copied it at the enable, also for bursts issued while the core stops. Up to eight bursts are outstanding. The master gives W beats only for addresses already accepted, in order,
-and keeps ``axi_bready`` high.
+is written, so every block is a multiple of 64 bytes. The ECO revision writes no such beat. ``axi_awcache`` and
+``axi_awprot`` come from AXI_ATTRIBUTES as the core copied it at the enable, also for bursts issued while the core
+stops. Up to eight bursts are outstanding. The master gives W beats only for addresses already accepted, in order.
+``axi_bready`` is high from the first burst address after a reset of both domains, and a core reset alone does not
+lower it.
 
 A block is written only if its end, the address after its last beat including padding, is at or below LIMIT. A block
-that does not fit is not written: the master issues no further address, STATUS.FULL is set and the
-core stops taking vertices until it is disabled.
+that does not fit is not written: the master issues no further address and STATUS.FULL is set. The core still takes
+beats until its buffers are full, at most 450 beats after the last beat of the block that does not fit, and then none
+until it is disabled. The blocks that these beats form are dropped at the disable.
 
-Full rate needs write responses within 50 cycles of WLAST for one-beat vertices and within 100 cycles for four-beat
-vertices, because of the four descriptor entries and the eight outstanding bursts.
+With ``axi_awready``, ``axi_wready`` and ``desc_ready`` high, full rate needs write responses within 45 cycles of
+WLAST for one-beat vertices and within 75 cycles for two to four beats. The four descriptor entries set the first
+figure and the eight outstanding bursts the second, because a block that starts off the 512-byte grid takes up to
+five bursts.
 
 A response of SLVERR or DECERR sets the error bit of its block's descriptor and the STATUS.AXI_ERROR event. The block is
 still described.
@@ -247,7 +258,8 @@ will hold after the previous transfer, so a read right after a write or a clear 
      - WRITE_POINTER_LOW
      - RO
      - 0
-     - [31:0] address of the next block, bits 31 to 0
+     - [31:0] address of the next block, bits 31 to 0. It moves to a block's end when the master starts the block,
+       ahead of the block's first address and its descriptor
    * - 0x024
      - WRITE_POINTER_HIGH
      - RO
@@ -264,28 +276,40 @@ will hold after the previous transfer, so a read right after a write or a clear 
      - 0
      - Bytes written since the core was enabled, padding included
 
-"RW when disabled" registers take a write only while CTRL.ENABLE, as it will be after the previous transfer, is 0,
-STATUS.CORE_ENABLED is 0, and at least 32 ``ahb_hclk`` cycles have passed since ENABLE was last 1. A write at any other
-time gets an ERROR response and changes nothing. The 32 cycles cover the status snapshot's lag, so a short enable pulse
-that the core has taken can't be followed by a configuration change while the core copies it. Software that has just cleared ENABLE polls STATUS until
-CORE_ENABLED reads 0 before it writes the configuration.
+"RW when disabled" registers take a write only while CTRL.ENABLE is 0, both as it is and as it will be after the
+previous transfer, STATUS.CORE_ENABLED is 0, and at least 32 ``ahb_hclk`` cycles have passed since ENABLE was last 1.
+A fabric reset restarts the count, so a configuration write is taken from the 32nd cycle after ``ahb_hresetn`` rises.
+A write at any other time gets an ERROR response and changes nothing. The 32 cycles cover the status snapshot's lag, so
+a short enable pulse that the core has taken can't be followed by a configuration change while the core copies it.
+Software that has cleared ENABLE waits 32 ``ahb_hclk`` cycles, then polls STATUS until CORE_ENABLED reads 0, before it
+writes the configuration.
+
+BUSY is 1 while the core holds any vertex, coded word, burst or descriptor not yet sent. FULL is set when a block does
+not fit below LIMIT (see AXI4 write master) and clears when the core has stopped after the disable, as CORE_ENABLED
+falls.
 
 WRITE_POINTER, BLOCK_COUNT and BYTE_COUNT keep their values after a disable until the next enable, and read zero after
 a core reset. BYTE_COUNT counts W beats with all strobes set, 32 bytes each.
 
 BUSY, FULL, CORE_ENABLED, WRITE_POINTER, BLOCK_COUNT and BYTE_COUNT are snapshots from the core domain and can lag the
-core by up to 16 fabric cycles. CORE_IN_RESET follows ``rst_n`` through a synchronizer. AXI_ERROR and STREAM_ERROR are set
-by events from the core and cleared by writing 1. An event that arrives in the same cycle as the clear leaves the bit set.
+core by up to 16 fabric cycles. While the core is in reset they keep the last snapshot from before it. The core takes
+its next snapshot 15 core cycles after its reset ends, so they show its state after the reset (FULL, CORE_ENABLED, the
+pointer and the counters zero) within those 15 core cycles and 16 fabric cycles. CORE_IN_RESET follows ``rst_n``
+through a synchronizer. AXI_ERROR and STREAM_ERROR are set by events from the core and cleared by writing 1. An event
+that arrives in the same cycle as the clear leaves the bit set.
 
 Enable and disable
 ------------------
 
-Software writes BASE, LIMIT and AXI_ATTRIBUTES, then sets CTRL.ENABLE. The core copies the configuration, sets the write
-pointer to BASE, clears its block and byte counters and raises CORE_ENABLED. It then takes vertices.
+Software writes BASE, LIMIT and AXI_ATTRIBUTES, then sets CTRL.ENABLE. The core copies the configuration at the third
+``clk`` edge after ENABLE rises, sets the write pointer to BASE, clears its block and byte counters and raises
+CORE_ENABLED. It then takes vertices.
 
 Clearing CTRL.ENABLE stops the core: ``vtx_ready`` falls, no new burst address is issued, the bursts already issued are
 completed with their data and responses, every block whose descriptor has not been sent is dropped, and CORE_ENABLED falls.
-The next enable starts again at BASE.
+The next enable starts again at BASE. ENABLE written 1 while the core still completes a disable takes effect when the
+stop ends, if it is still 1 then. If it is cleared again before, no new session starts, and the write pointer and the
+counters keep their values.
 
 After a core reset the core stays disabled until it has seen CTRL.ENABLE low. If ENABLE was 1 through the reset,
 software must write 0 and then 1, which it can see from CORE_ENABLED being 0 while ENABLE reads 1.
@@ -305,12 +329,19 @@ Resets
      - The core domain resets. ``vtx_ready`` and ``desc_valid`` are low from the second ``clk`` edge after ``rst_n`` falls
        until the core is enabled again. Coded data and descriptors not yet sent are lost. The AXI port is not reset: a
        raised AWVALID or WVALID holds its payload until accepted, every beat of an accepted burst is still sent (with
-       ``axi_wstrb`` zero once its data are lost, ``axi_wlast`` in place), ``axi_bready`` stays high, and no new address
-       is issued until all owed beats are sent and all responses are in. Responses to such bursts are not reported.
+       ``axi_wstrb`` zero once its data are lost, ``axi_wlast`` in place), ``axi_bready`` does not fall, and no new
+       address is issued until all owed beats are sent and all responses are in. Responses to such bursts are not
+       reported. An address raised at the edge at which the reset takes effect, loaded from the state before it, is
+       still issued, and its beats are owed like the others.
        STATUS.CORE_IN_RESET reads 1, and the core stays disabled afterward until ENABLE has been seen low.
    * - ``ahb_hresetn`` alone
-     - The register file resets, so CTRL.ENABLE is 0 and the core stops as for a disable. The sticky bits clear, and no
-       event is created by the reset itself. The slave takes an access in the first cycle after ``ahb_hresetn`` rises.
+     - The register file resets, so CTRL.ENABLE is 0 and the core stops as for a disable. BASE, LIMIT and
+       AXI_ATTRIBUTES clear once ENABLE has been 0 for two fabric cycles, so after a reset that comes while ENABLE is
+       1, or in the first cycle after it falls, they can read their old values for up to two cycles after the reset.
+       This keeps the core's copy of the configuration whole. The sticky bits clear, and no event is created by the
+       reset itself. The snapshot fields read their reset values until a snapshot whose request reaches the fabric
+       after the reset has crossed, within 16 fabric cycles. A request that the fabric sees during the reset is not
+       copied. The slave takes an access in the first cycle after ``ahb_hresetn`` rises.
 
 No port accepts a transfer while the logic behind it is in reset.
 
