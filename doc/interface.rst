@@ -190,10 +190,10 @@ that does not fit is not written: the master issues no further address and STATU
 beats until its buffers are full, at most 450 beats after the last beat of the block that does not fit, and then none
 until it is disabled. The blocks that these beats form are dropped at the disable.
 
-With ``axi_awready``, ``axi_wready`` and ``desc_ready`` high, full rate needs write responses within 45 cycles of
-WLAST for one-beat vertices and within 75 cycles for two to four beats. The four descriptor entries set the first
-figure and the eight outstanding bursts the second, because a block that starts off the 512-byte grid takes up to
-five bursts.
+With ``axi_awready``, ``axi_wready`` and ``desc_ready`` high, full rate needs write responses within 40 cycles of
+WLAST for one-beat vertices, 60 cycles for two-beat vertices and 75 cycles for three and four beats. The four
+descriptor entries set the first figure and the eight outstanding bursts the others, because a block that starts off
+the 512-byte grid takes up to five bursts.
 
 A response of SLVERR or DECERR sets the error bit of its block's descriptor and the STATUS.AXI_ERROR event. The block is
 still described.

@@ -37,7 +37,7 @@
                           image.size(), position, used_words);
        for (int at = position; at < total; at++)
          if (image[at / 256][at % 256])
-@@ -244,7 +242,7 @@ package vertex_codec;
+@@ -252,7 +250,7 @@ package vertex_codec;
    // Builds draws beat by beat, with the coded size of each block for planning.
    class draw_builder;
      stream_beat beats [$];
@@ -48,7 +48,7 @@
      bit [31:0] special_values [12];
 --- a/tb/vertex_compactor_tb.sv
 +++ b/tb/vertex_compactor_tb.sv
-@@ -387,6 +387,7 @@ module vertex_compactor_tb;
+@@ -394,6 +394,7 @@ module vertex_compactor_tb;
    bit case_mode = 0;
    bit [255:0] case_words [$];
    bit [63:0] case_descriptors [$];
@@ -56,7 +56,7 @@
  
    bit previous_awvalid = 0;
    bit previous_awready = 0;
-@@ -467,6 +468,27 @@ module vertex_compactor_tb;
+@@ -474,6 +475,27 @@ module vertex_compactor_tb;
      return longint'(axi_awaddr) + 32 * (longint'(axi_awlen) + 1) >= block_start + block.bytes();
    endfunction
  
@@ -84,7 +84,7 @@
    function automatic void handle_aw();
      axi_burst burst = new;
      longint block_end;
-@@ -494,6 +516,7 @@ module vertex_compactor_tb;
+@@ -501,6 +523,7 @@ module vertex_compactor_tb;
          axi_block.address = axi_next_address;
          axi_block.address_valid = 1;
          axi_block_word = 0;
@@ -92,7 +92,7 @@
          block_end = axi_block.address + axi_block.bytes();
          if (block_end > cfg_limit && !burst.drain)
            fail($sformatf("block %0d written at %h to %h, above LIMIT %h", axi_block.serial, axi_block.address,
-@@ -1584,6 +1607,13 @@ module vertex_compactor_tb;
+@@ -1797,6 +1820,13 @@ module vertex_compactor_tb;
    // AXI error from the one response of a one-vertex block, which is a single 64-byte burst. The response waits until
    // fire_sticky_event gives it a fabric edge.
    task automatic arm_axi_error();
@@ -106,7 +106,7 @@
      response_release_ns = 1.0e12;
      inject_last_response[block_serial] = 2'b10;
      draws.add(1, 0, KIND_WILD, 0);
-@@ -1869,8 +1899,40 @@ module vertex_compactor_tb;
+@@ -2144,8 +2174,40 @@ module vertex_compactor_tb;
      check_counters();
    endtask
  
@@ -148,7 +148,7 @@
      int first;
      longint limit;
      longint bytes;
-@@ -1929,40 +1991,37 @@ module vertex_compactor_tb;
+@@ -2204,40 +2266,37 @@ module vertex_compactor_tb;
      clear_sticky(32'h8);
      check_counters();
  
@@ -215,7 +215,7 @@
      configure(cfg_base, LIMIT_TOP, 4'h1, 3'h4);
      enable_core();
      draws.add(16 * 2 + 4, 2, KIND_WILD, 0);
-@@ -2030,14 +2089,17 @@ module vertex_compactor_tb;
+@@ -2305,14 +2364,17 @@ module vertex_compactor_tb;
      return 1;
    endfunction
  
@@ -235,7 +235,7 @@
        return;
      end
      $readmemh({stem, ".size.hex"}, file_sizes);
-@@ -2057,8 +2119,10 @@ module vertex_compactor_tb;
+@@ -2332,8 +2394,10 @@ module vertex_compactor_tb;
      enable_core();
      case_words.delete();
      case_descriptors.delete();
@@ -246,7 +246,7 @@
      for (int i = 0; i < beat_count; i++) begin
        stream_beat beat;
        beat.data = file_beats[i][255:0];
-@@ -2073,6 +2137,7 @@ module vertex_compactor_tb;
+@@ -2348,6 +2412,7 @@ module vertex_compactor_tb;
      case_mode = 0;
      if (case_words.size() != 0) fail($sformatf("case %s: %0d data beats of the file never written", name, case_words.size()));
      if (case_descriptors.size() != 0) fail($sformatf("case %s: %0d descriptors of the file never sent", name, case_descriptors.size()));
@@ -254,7 +254,7 @@
      note($sformatf("case %s: %0d beats, %0d words, %0d descriptors", name, beat_count, word_count, descriptor_count));
      check_counters();
    endtask
-@@ -2085,6 +2150,11 @@ module vertex_compactor_tb;
+@@ -2360,6 +2425,11 @@ module vertex_compactor_tb;
      run_case("mixed", 40'h62_FFFF_FE00);
      run_case("beats", 40'h63_0000_0040);
      run_case("special", 40'h64_0000_01C0);

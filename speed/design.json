@@ -42,6 +42,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=beats",
+      "+test=late_responses",
       "+test=stalls",
       "+test=core_reset",
       "+test=fabric_reset",

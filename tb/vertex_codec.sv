@@ -219,6 +219,13 @@ package vertex_codec;
           return $sformatf("word %0d is %h, expected %h", i, image[i], words[i]);
       return "";
     endfunction
+
+    function int planes_not_of_length(int bits);
+      int count = 0;
+      for (int p = 0; p < planes(); p++)
+        if (plane_length[p] != bits) count++;
+      return count;
+    endfunction
   endclass
 
   typedef struct {
@@ -231,6 +238,7 @@ package vertex_codec;
   localparam int KIND_NARROW = 0;
   localparam int KIND_MIXED = 1;
   localparam int KIND_WILD = 2;
+  localparam int KIND_SPAN29 = 3;                   // every plane of a full block codes to 29 bits
 
   localparam int STYLE_CONSTANT = 0;
   localparam int STYLE_MANTISSA = 1;
@@ -325,6 +333,7 @@ package vertex_codec;
     function int choose_style(int kind, int index);
       int roll;
       if (kind == KIND_NARROW) return narrow_style();
+      if (kind == KIND_SPAN29) return STYLE_SPAN29;
       if (kind == KIND_MIXED) begin
         // position, normal and tangent planes cross zero
         if (index < 3 || (index >= 4 && index < 7) || (index >= 8 && index < 11)) return STYLE_CROSSING;
@@ -352,13 +361,17 @@ package vertex_codec;
         count = remaining > 16 ? 16 : remaining;
         closes_draw = count == remaining;
         plan = new(-1, -1, beat_count);
-        for (int p = 0; p < 8 * (beat_count + 1); p++) begin
-          make_plane(choose_style(kind, p));
-          for (int v = 0; v < 16; v++) plan.value[v][p] = plane[v];
+        // A span plane whose previous-vertex steps happen to be short codes below 29 bits, so such a block is drawn again.
+        for (int attempt = 0; attempt < 20; attempt++) begin
+          for (int p = 0; p < 8 * (beat_count + 1); p++) begin
+            make_plane(choose_style(kind, p));
+            for (int v = 0; v < 16; v++) plan.value[v][p] = plane[v];
+          end
+          plan.vertices = count;
+          plan.end_of_draw = closes_draw;
+          plan.encode();
+          if (kind != KIND_SPAN29 || count < 16 || plan.planes_not_of_length(29) == 0) break;
         end
-        plan.vertices = count;
-        plan.end_of_draw = closes_draw;
-        plan.encode();
         sizes.push_back(plan.size_units());
         wide.push_back(plan.wide_planes);
         for (int v = 0; v < count; v++)

@@ -218,11 +218,13 @@ module vertex_compactor_tb;
   coded_block expect_desc [$];
   coded_block expect_axi [$];
   longint block_start_cycle [int];
+  longint block_write_cycle [int];     // first W beat of the block
   real block_start_ns [int];
   int block_serial = 0;
 
   // BLOCK ASSEMBLY
   coded_block assembling = null;
+  int exact_plane_bits = -1;           // when set, every plane of every full block sent must code to this length
   int assembled_beat = 0;
   int assembled_vertex = 0;
   bit assembled_last = 0;
@@ -252,6 +254,9 @@ module vertex_compactor_tb;
         assembling.vertices = assembled_vertex;
         assembling.end_of_draw = assembled_last;
         assembling.encode();
+        if (exact_plane_bits >= 0 && assembling.vertices == 16 && assembling.planes_not_of_length(exact_plane_bits) != 0)
+          fail($sformatf("bench: block %0d has %0d planes that do not code to %0d bits", assembling.serial,
+                         assembling.planes_not_of_length(exact_plane_bits), exact_plane_bits));
         expect_desc.push_back(assembling);
         expect_axi.push_back(assembling);
         assembling = null;
@@ -350,6 +355,7 @@ module vertex_compactor_tb;
     int sent;
     bit drain;
     bit [1:0] response;
+    longint wlast_cycle;
     longint response_cycle;
   endclass
 
@@ -372,6 +378,7 @@ module vertex_compactor_tb;
   int b_stall_percent = 0;
   int b_latency_min = 2;
   int b_latency_spread = 0;
+  int b_exact_delay = 0;               // when set, the bench checks that every response comes this long after WLAST
   bit aw_block = 0;
   bit w_block = 0;
   bit b_block = 0;
@@ -565,6 +572,7 @@ module vertex_compactor_tb;
     if (axi_wlast != (burst.sent == burst.length - 1))
       fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst at %h", axi_wlast, burst.sent, burst.length, burst.address));
 
+    if (burst.block != null && burst.first_word == 0 && burst.sent == 0) block_write_cycle[burst.block.serial] = core_cycle;
     if (axi_wstrb == '1) begin
       if (burst.drain && drain_zero_seen) fail("a full-strobe beat followed a zero-strobe beat in the drain after a core reset");
       word = burst.first_word + burst.sent;
@@ -596,6 +604,7 @@ module vertex_compactor_tb;
     burst.sent++;
     if (burst.sent == burst.length) begin
       void'(write_queue.pop_front());
+      burst.wlast_cycle = core_cycle;
       burst.response_cycle = core_cycle + b_latency_min + (b_latency_spread > 0 ? $urandom_range(b_latency_spread) : 0);
       response_queue.push_back(burst);
     end
@@ -606,6 +615,9 @@ module vertex_compactor_tb;
     if (response_queue.size() == 0) return;
     burst = response_queue.pop_front();
     outstanding--;
+    if (b_exact_delay > 0 && core_cycle - burst.wlast_cycle != b_exact_delay)
+      fail($sformatf("bench: the response to the burst at %h came %0d cycles after its WLAST, planned %0d",
+                     burst.address, core_cycle - burst.wlast_cycle, b_exact_delay));
     if (!burst.drain && burst.block != null) begin
       burst.block.responses++;
       burst.block.last_response_cycle = core_cycle;
@@ -781,6 +793,7 @@ module vertex_compactor_tb;
   bit data_active = 0;
   bit error_first = 0;
   bit fabric_reset_request = 1;
+  longint fabric_reset_pulse_edge = -1; // ahb_hresetn is driven low after this edge's transfers, for one cycle
   longint fabric_release_edge = 0;
   bit [31:0] ahb_last_rdata = '0;
 
@@ -860,6 +873,14 @@ module vertex_compactor_tb;
         end
         ahb_hwdata <= (address_active && address_op.write) ? address_op.wdata : $urandom;
         present_next();
+      end
+
+      if (fabric_cycle == fabric_reset_pulse_edge) begin
+        if (address_active) fail("bench: a transfer was presented in the cycle of the planned fabric reset");
+        ahb_hresetn <= 1'b0;
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        address_active = 0;
       end
     end
   end
@@ -949,9 +970,57 @@ module vertex_compactor_tb;
     ahb_read(REG_STATUS, status);
   endtask
 
+  // TRANSFERS ON PLANNED EDGES
+  longint planned_edges [$];
+  longint planned_refusal = -1;
+
+  // A transfer is presented in the cycle before its capture edge. Right after a refused one it is presented in the
+  // refusal's address cycle instead, since the master holds its address phase through the two-cycle ERROR.
+  function automatic ahb_op planned_op(bit write, bit [11:0] address, bit [31:0] data, longint capture, bit refused,
+                                       string what);
+    ahb_op op = make_op(write, address, data, 3'd2, capture == planned_refusal + 2 ? capture - 2 : capture - 1);
+    op.check_response = 1;
+    op.expect_error = refused;
+    op.what = what;
+    planned_edges.push_back(capture);
+    planned_refusal = refused ? capture : -1;
+    return op;
+  endfunction
+
+  function automatic void plan_transfer(bit write, bit [11:0] address, bit [31:0] data, longint capture, bit refused,
+                                        string what);
+    ahb_pending.push_back(planned_op(write, address, data, capture, refused, what));
+  endfunction
+
+  function automatic void plan_read(bit [11:0] address, longint capture, bit [31:0] expected, string what);
+    ahb_op op = planned_op(0, address, 0, capture, 0, what);
+    op.check_data = 1;
+    op.expected = expected;
+    ahb_pending.push_back(op);
+  endfunction
+
+  task automatic run_planned(string what);
+    ahb_run();
+    foreach (ahb_done[i])
+      if (i < planned_edges.size() && ahb_done[i].capture_edge != planned_edges[i])
+        fail($sformatf("bench: %s: transfer %0d at %h took its address phase at edge %0d, planned %0d", what, i,
+                       ahb_done[i].address, ahb_done[i].capture_edge, planned_edges[i]));
+    planned_edges.delete();
+    planned_refusal = -1;
+  endtask
+
   // CONFIGURATION
+  // Configuration writes are refused up to the 31st fabric cycle after ENABLE was last 1 and after the fabric reset.
+  function automatic longint lock_start_edge();
+    return enable_low_edge > fabric_release_edge ? enable_low_edge : fabric_release_edge;
+  endfunction
+
+  task automatic wait_unlocked();
+    while (fabric_cycle < lock_start_edge() + 34) @(posedge ahb_hclk);
+  endtask
+
   task automatic configure(longint base, longint limit, bit [3:0] cache, bit [2:0] prot);
-    while (fabric_cycle < enable_low_edge + 34) @(posedge ahb_hclk);
+    wait_unlocked();
     ahb_write(REG_BASE_LOW, base[31:0]);
     ahb_write(REG_BASE_HIGH, 32'(base[39:32]));
     ahb_write(REG_LIMIT_LOW, limit[31:0]);
@@ -1121,6 +1190,12 @@ module vertex_compactor_tb;
   endfunction
 
   // TESTS
+  localparam longint IDLE_WINDOW_CYCLE = 259;
+  localparam int LATE_DELAY_ONE_BEAT = 40;          // latest write responses that keep the full rate, in cycles after WLAST
+  localparam int LATE_DELAY_TWO_BEATS = 60;
+  localparam int LATE_DELAY_MORE_BEATS = 75;        // three and four beats
+  localparam int LATE_WINDOW = 30;
+
   task automatic test_workload();
     bit [31:0] status;
     int first;
@@ -1133,7 +1208,10 @@ module vertex_compactor_tb;
     enable_core();
     set_stalls(0, 0, 0, 0, 3, 0, 0);
 
-    repeat (100) @(posedge clk);
+    // The idle window opens at a fixed cycle, so that the stimulus and the activity read for power do not move with
+    // the length of the setup.
+    if (core_cycle > IDLE_WINDOW_CYCLE - 50) fail($sformatf("bench: the setup ran until cycle %0d, too close to the idle window", core_cycle));
+    while (core_cycle < IDLE_WINDOW_CYCLE) @(posedge clk);
     idle_start = $realtime / 1ns;
     repeat (600) @(posedge clk);
     idle_end = $realtime / 1ns;
@@ -1218,25 +1296,6 @@ module vertex_compactor_tb;
     if (longint'(cycles) != total_beats)
       fail($sformatf("%0d beats across the draw switches took %0d cycles", total_beats, longint'(cycles)));
 
-    // full rate with write responses 49 cycles after WLAST for one-beat and 99 for four-beat vertices
-    set_stalls(0, 0, 0, 0, 40, 8, 0);
-    first = block_serial;
-    draws.add(16 * 10, 0, KIND_NARROW, 0);
-    send_draft();
-    drain_traffic(20000);
-    cycles = block_cycles(first + 3, first + 9);
-    $display("FIGURE beats1_late_response_block_cycles %0.2f", cycles);
-    if (cycles != 16.0) fail($sformatf("one-beat blocks every %0.2f cycles with responses within 50 cycles, expected 16", cycles));
-    set_stalls(0, 0, 0, 0, 90, 8, 0);
-    first = block_serial;
-    draws.add(16 * 8, 3, KIND_NARROW, 0);
-    send_draft();
-    drain_traffic(20000);
-    cycles = block_cycles(first + 3, first + 7);
-    $display("FIGURE beats4_late_response_block_cycles %0.2f", cycles);
-    if (cycles != 64.0) fail($sformatf("four-beat blocks every %0.2f cycles with responses within 100 cycles, expected 64", cycles));
-    set_stalls(0, 0, 0, 0, 2, 4, 0);
-
     // a stream of one-vertex draws costs a full block each
     first = block_serial;
     for (int i = 0; i < 12; i++) draws.add(1, 3, KIND_NARROW, 0);
@@ -1262,6 +1321,84 @@ module vertex_compactor_tb;
     send_draft();
     drain_traffic(40000);
     check_counters();
+  endtask
+
+  // One draw of full blocks whose every plane codes to 29 bits, the widest that keeps one beat a cycle, with the ready
+  // inputs high and every write response exactly delay cycles after its WLAST. The window holds the last blocks but
+  // two. Returns the longest block interval at the input and the mean one at the W channel in the window. Below the full
+  // rate the output queue fills by the cycles lost, so the input shows a loss only once the queue is full, while the W
+  // channel shows it at once.
+  task automatic late_response_draw(int beat_count, int delay, longint base, output int longest, output real written);
+    int first;
+    int opening;
+    int block_length = 16 * (beat_count + 1);
+    int held_peak = 0;
+    int outstanding_top = 0;
+    longint interval;
+    if (!vertex_port_closed) disable_core();
+    configure(base, LIMIT_TOP, 4'h0, 3'h0);
+    enable_core();
+    set_stalls(0, 0, 0, 0, delay - 1, 0, 0);
+    b_exact_delay = delay;
+    exact_plane_bits = 29;
+    first = block_serial;
+    draws.add(16 * late_blocks, beat_count, KIND_SPAN29, 0);
+    send_draft();
+    for (int i = 0; i < 400000 && !traffic_drained(); i++) begin
+      @(posedge clk);
+      if (held_entries() > held_peak) held_peak = held_entries();
+      if (outstanding > outstanding_top) outstanding_top = outstanding;
+    end
+    drain_traffic(20000);
+    b_exact_delay = 0;
+    exact_plane_bits = -1;
+
+    longest = 0;
+    opening = first + late_blocks - LATE_WINDOW - 2;
+    for (int b = opening; b < opening + LATE_WINDOW; b++) begin
+      interval = block_start_cycle.exists(b + 1) ? block_start_cycle[b + 1] - block_start_cycle[b] : 0;
+      if (trace) note($sformatf("block %0d interval %0d, written %0d", b, interval, block_write_cycle[b + 1] - block_write_cycle[b]));
+      if (interval > longest) longest = int'(interval);
+    end
+    written = real'(block_write_cycle[opening + LATE_WINDOW] - block_write_cycle[opening]) / real'(LATE_WINDOW);
+    note($sformatf("%0d-beat blocks from %h, responses %0d cycles after WLAST: longest interval %0d cycles, %0.2f at the W channel, peaks of %0d descriptor entries and %0d bursts",
+                   beat_count + 1, base, delay, longest, written, held_peak, outstanding_top));
+    if (longest != block_length || written > real'(block_length))
+      fail($sformatf("%0d-beat blocks from %h with responses %0d cycles after WLAST: longest block interval %0d cycles, %0.2f at the W channel, the full rate takes %0d",
+                     beat_count + 1, base, delay, longest, written, block_length));
+    check_counters();
+  endtask
+
+  int late_blocks = 48;
+
+  task automatic test_late_responses();
+    longint bases [3] = '{40'h0E_0000_0040, 40'h0E_0001_00C0, 40'h0E_0002_01C0};
+    int delay_one = LATE_DELAY_ONE_BEAT;
+    int delay_two = LATE_DELAY_TWO_BEATS;
+    int delay_more = LATE_DELAY_MORE_BEATS;
+    int only_beats = 0;
+    int offset = -1;
+    int longest;
+    real written;
+    real worst;
+    start_bench();
+    // measurement options
+    void'($value$plusargs("late_delay_one_beat=%d", delay_one));
+    void'($value$plusargs("late_delay_two_beats=%d", delay_two));
+    void'($value$plusargs("late_delay_more_beats=%d", delay_more));
+    void'($value$plusargs("late_blocks=%d", late_blocks));
+    void'($value$plusargs("late_beats=%d", only_beats));
+    if ($value$plusargs("late_offset=%d", offset)) foreach (bases[i]) bases[i] = 40'h0E_0000_0000 + 40'h1_0000 * i + offset;
+    for (int beats = 0; beats < 4; beats++) begin
+      if (only_beats != 0 && beats + 1 != only_beats) continue;
+      worst = 0.0;
+      foreach (bases[i]) begin
+        late_response_draw(beats, beats == 0 ? delay_one : beats == 1 ? delay_two : delay_more, bases[i], longest, written);
+        if (longest > worst) worst = longest;
+        if (written > worst) worst = written;
+      end
+      $display("FIGURE beats%0d_late_response_block_cycles %0.2f", beats + 1, worst);
+    end
   endtask
 
   task automatic test_stalls();
@@ -1323,6 +1460,8 @@ module vertex_compactor_tb;
 
   task automatic test_core_reset();
     bit [31:0] status;
+    bit [31:0] blocks_before;
+    bit [31:0] blocks_in_reset;
     real release_ns;
     int owed;
     start_bench();
@@ -1340,6 +1479,7 @@ module vertex_compactor_tb;
     owed = owed_beats();
     if (owed == 0 || outstanding == 0) fail("the scenario has no owed beats or outstanding responses");
     note($sformatf("core reset with %0d beats owed, %0d bursts outstanding, address %h waiting", owed, outstanding, axi_awaddr));
+    ahb_read(REG_BLOCK_COUNT, blocks_before);
 
     @(posedge clk);
     #(period_ns * 0.3 * 1ns);
@@ -1347,7 +1487,15 @@ module vertex_compactor_tb;
     repeat (6) @(posedge ahb_hclk);
     wait_status(STATUS_CORE_IN_RESET, 1, 20, "CORE_IN_RESET while rst_n is low");
     expect_register(REG_CTRL, 32'h1, "CTRL during the core reset");
+
+    // the snapshot from before the reset stays readable through it
+    ahb_read(REG_BLOCK_COUNT, blocks_in_reset);
+    note($sformatf("BLOCK_COUNT %0d before the core reset, %0d in it", blocks_before, blocks_in_reset));
+    if (blocks_in_reset < blocks_before || blocks_in_reset > described_blocks)
+      fail($sformatf("BLOCK_COUNT reads %0d in the core reset, %0d just before it with %0d blocks described",
+                     blocks_in_reset, blocks_before, described_blocks));
     repeat (40) @(posedge clk);
+    expect_register(REG_BLOCK_COUNT, blocks_in_reset, "BLOCK_COUNT later in the core reset");
     source_abort = 1;
     repeat (2) @(posedge clk);
     if (!axi_awvalid) fail("AWVALID fell during the core reset before AWREADY");
@@ -1558,6 +1706,74 @@ module vertex_compactor_tb;
     send_draft();
     drain_traffic(30000);
     check_counters();
+
+    disable_core();
+    check_reset_lock(31);
+    check_reset_lock(30);
+    check_enable_then_reset(40'h13_5790_0A40, 40'h13_579F_FFC0, 4'h9, 3'h6);
+  endtask
+
+  // Fabric reset of four cycles with the core disabled, then configuration writes planned from the edge at which
+  // ahb_hresetn is sampled low for the last time. The lock counts from that edge as from ENABLE falling.
+  task automatic check_reset_lock(int refused);
+    longint release_edge;
+    bit [31:0] status;
+    wait_unlocked();
+    fabric_reset_request = 1;
+    repeat (4) @(posedge ahb_hclk);
+    #(0.05 * 1ns);
+    release_edge = fabric_cycle;
+    plan_transfer(1, REG_BASE_LOW, 32'h0000_3000, release_edge + 1, 1, "BASE_LOW written in the first cycle after a fabric reset");
+    plan_transfer(0, REG_STATUS, 0, release_edge + refused - 2, 0, "STATUS before the end of the lock after a fabric reset");
+    plan_transfer(1, REG_LIMIT_LOW, 32'h0000_9000, release_edge + refused, 1,
+                  $sformatf("LIMIT_LOW written %0d cycles after a fabric reset", refused));
+    plan_transfer(1, REG_AXI_ATTRIBUTES, 32'h0000_0023, release_edge + refused + 2, 0,
+                  $sformatf("AXI_ATTRIBUTES written %0d cycles after a fabric reset", refused + 2));
+    plan_read(REG_BASE_LOW, release_edge + refused + 3, 0, "BASE_LOW after the write in the first cycle after a fabric reset");
+    plan_read(REG_LIMIT_LOW, release_edge + refused + 4, 0, $sformatf("LIMIT_LOW after the write %0d cycles after a fabric reset", refused));
+    plan_read(REG_AXI_ATTRIBUTES, release_edge + refused + 5, 32'h0000_0023,
+              $sformatf("AXI_ATTRIBUTES after the write %0d cycles after a fabric reset", refused + 2));
+    fabric_reset_request = 0;
+    run_planned("configuration lock after a fabric reset");
+    if (fabric_release_edge != release_edge)
+      fail($sformatf("bench: ahb_hresetn released at edge %0d, planned %0d", fabric_release_edge, release_edge));
+    if (ahb_done.size() == 7 && ahb_done[1].rdata[STATUS_CORE_ENABLED])
+      fail($sformatf("STATUS %h: CORE_ENABLED after a fabric reset with the core disabled", ahb_done[1].rdata));
+  endtask
+
+  // One-cycle ENABLE pulse ended by a one-cycle fabric reset. The core copies the configuration at the third core
+  // edge after ENABLE rises, which comes after the reset edge when the first core edge follows the rise by more than
+  // 2.5 ns less two core periods. The rise is put at such an edge (0.63 ns before the next core edge at 1 ns, every
+  // other fabric edge), where a clear of BASE at the reset edge would start the core at address 0.
+  task automatic check_enable_then_reset(longint base, longint limit, bit [3:0] cache, bit [2:0] prot);
+    longint start;
+    longint release_edge;
+    real least = FABRIC_PERIOD_NS - 2.0 * period_ns + 0.1;
+    bit [31:0] status;
+    configure(base, limit, cache, prot);
+    read_status(status);
+    if (status[STATUS_CORE_ENABLED]) fail($sformatf("STATUS %h: CORE_ENABLED before the enable pulse", status));
+    expect_new_start();
+    start = fabric_cycle + 4;
+    while (!(core_phase_after(start + 2) > least && core_phase_after(start + 2) < period_ns - 0.05)) start++;
+    release_edge = start + 3;
+    plan_transfer(1, REG_CTRL, 32'h1, start + 1, 0, "ENABLE set in the cycle before a one-cycle fabric reset");
+    fabric_reset_pulse_edge = start + 2;
+    plan_read(REG_CTRL, release_edge + 1, 0, "CTRL in the first cycle after the fabric reset that ended an enable pulse");
+    plan_read(REG_BASE_LOW, release_edge + 3, 0, "BASE_LOW three cycles after the fabric reset that ended an enable pulse");
+    plan_read(REG_BASE_HIGH, release_edge + 4, 0, "BASE_HIGH four cycles after the fabric reset that ended an enable pulse");
+    plan_read(REG_LIMIT_LOW, release_edge + 5, 0, "LIMIT_LOW five cycles after the fabric reset that ended an enable pulse");
+    plan_read(REG_LIMIT_HIGH, release_edge + 6, 0, "LIMIT_HIGH six cycles after the fabric reset that ended an enable pulse");
+    plan_read(REG_AXI_ATTRIBUTES, release_edge + 7, 0, "AXI_ATTRIBUTES seven cycles after the fabric reset that ended an enable pulse");
+    plan_read(REG_WRITE_POINTER_LOW, release_edge + 40, base[31:0],
+              "WRITE_POINTER_LOW after an enable pulse ended by a fabric reset, which starts the core at the BASE written before");
+    plan_read(REG_WRITE_POINTER_HIGH, release_edge + 41, 32'(base[39:32]),
+              "WRITE_POINTER_HIGH after an enable pulse ended by a fabric reset, which starts the core at the BASE written before");
+    run_planned("enable pulse ended by a fabric reset");
+    fabric_reset_pulse_edge = -1;
+    if (fabric_release_edge != release_edge)
+      fail($sformatf("bench: ahb_hresetn released at edge %0d, planned %0d", fabric_release_edge, release_edge));
+    wait_status(STATUS_CORE_ENABLED, 0, 200, "CORE_ENABLED after the fabric reset that ended an enable pulse");
   endtask
 
   task automatic check_rw_register(bit [11:0] address, bit [31:0] mask, string name);
@@ -1715,6 +1931,66 @@ module vertex_compactor_tb;
     drain_traffic(5000);
   endtask
 
+  // Configuration writes on planned edges around short ENABLE pulses. ENABLE falls at edge fall, so a transfer whose
+  // address phase ends there lies in the last cycle with ENABLE 1, while the CTRL write that clears it is in its data
+  // phase.
+  task automatic check_enable_lock();
+    longint start;
+    longint fall;
+    bit [31:0] status;
+
+    // one-cycle pulse with BASE_LOW written back to back in it, then both ends of the 32-cycle count
+    wait_unlocked();
+    read_status(status);
+    if (status[STATUS_CORE_ENABLED]) fail($sformatf("STATUS %h: CORE_ENABLED before the enable pulse", status));
+    expect_new_start();
+    start = fabric_cycle + 4;
+    fall = start + 3;
+    plan_transfer(1, REG_CTRL, 32'h1, start + 1, 0, "ENABLE set for one cycle");
+    plan_transfer(1, REG_CTRL, 32'h0, start + 2, 0, "ENABLE cleared after one cycle");
+    plan_transfer(1, REG_BASE_LOW, 32'h0000_7000, fall, 1, "BASE_LOW written in the only cycle of an enable pulse");
+    plan_read(REG_BASE_LOW, fall + 2, 32'h0000_0040, "BASE_LOW after the write in the only cycle of an enable pulse");
+    plan_transfer(0, REG_STATUS, 0, fall + 29, 0, "STATUS 29 cycles after ENABLE fell");
+    plan_transfer(1, REG_LIMIT_LOW, 32'h0000_8000, fall + 31, 1, "LIMIT_LOW written 31 cycles after ENABLE fell");
+    plan_transfer(1, REG_AXI_ATTRIBUTES, 32'h0000_0042, fall + 33, 0, "AXI_ATTRIBUTES written 33 cycles after ENABLE fell");
+    plan_read(REG_LIMIT_LOW, fall + 34, 32'hFFFF_FFC0, "LIMIT_LOW after the write 31 cycles after ENABLE fell");
+    plan_read(REG_AXI_ATTRIBUTES, fall + 35, 32'h0000_0042, "AXI_ATTRIBUTES after the write 33 cycles after ENABLE fell");
+    run_planned("one-cycle enable pulse");
+    if (enable_low_edge != fall) fail($sformatf("bench: ENABLE fell at edge %0d, planned %0d", enable_low_edge, fall));
+    if (ahb_done.size() == 9 && ahb_done[4].rdata[STATUS_CORE_ENABLED])
+      fail($sformatf("STATUS %h: CORE_ENABLED still 1 29 cycles after a one-cycle enable pulse", ahb_done[4].rdata));
+
+    // two-cycle pulse, refused in the 30th cycle after it and taken in the 32nd
+    wait_unlocked();
+    expect_new_start();
+    start = fabric_cycle + 4;
+    fall = start + 4;
+    plan_transfer(1, REG_CTRL, 32'h1, start + 1, 0, "ENABLE set for two cycles");
+    plan_transfer(1, REG_CTRL, 32'h0, start + 3, 0, "ENABLE cleared after two cycles");
+    plan_transfer(1, REG_LIMIT_HIGH, 32'h0000_0011, fall, 1, "LIMIT_HIGH written in the last cycle of a two-cycle enable pulse");
+    plan_transfer(0, REG_STATUS, 0, fall + 28, 0, "STATUS 28 cycles after ENABLE fell");
+    plan_transfer(1, REG_LIMIT_HIGH, 32'h0000_0022, fall + 30, 1, "LIMIT_HIGH written 30 cycles after ENABLE fell");
+    plan_transfer(1, REG_BASE_HIGH, 32'h0000_0033, fall + 32, 0, "BASE_HIGH written 32 cycles after ENABLE fell");
+    plan_read(REG_LIMIT_HIGH, fall + 33, 32'h0000_00FF, "LIMIT_HIGH after the writes in and 30 cycles after a two-cycle enable pulse");
+    plan_read(REG_BASE_HIGH, fall + 34, 32'h0000_0033, "BASE_HIGH after the write 32 cycles after ENABLE fell");
+    run_planned("two-cycle enable pulse");
+    if (enable_low_edge != fall) fail($sformatf("bench: ENABLE fell at edge %0d, planned %0d", enable_low_edge, fall));
+    if (ahb_done.size() == 7 && ahb_done[3].rdata[STATUS_CORE_ENABLED])
+      fail($sformatf("STATUS %h: CORE_ENABLED still 1 28 cycles after a two-cycle enable pulse", ahb_done[3].rdata));
+
+    // one-cycle pulse with an idle cycle before the BASE_LOW write
+    wait_unlocked();
+    expect_new_start();
+    start = fabric_cycle + 4;
+    fall = start + 3;
+    plan_transfer(1, REG_CTRL, 32'h1, start + 1, 0, "ENABLE set for one cycle");
+    plan_transfer(1, REG_CTRL, 32'h0, start + 2, 0, "ENABLE cleared after one cycle");
+    plan_transfer(1, REG_BASE_LOW, 32'h0000_7000, fall + 1, 1, "BASE_LOW written in the first cycle after an enable pulse");
+    plan_read(REG_BASE_LOW, fall + 3, 32'h0000_0040, "BASE_LOW after the write in the first cycle after an enable pulse");
+    run_planned("one-cycle enable pulse and an idle cycle");
+    wait_status(STATUS_CORE_ENABLED, 0, 2000, "CORE_ENABLED after the enable pulses");
+  endtask
+
   task automatic test_registers();
     bit [31:0] value;
     bit [31:0] status;
@@ -1840,6 +2116,8 @@ module vertex_compactor_tb;
     repeat (8) @(posedge ahb_hclk);
     write_then_read(REG_BASE_LOW, 32'h0000_2000, 32'h0000_0040, "BASE_LOW eight cycles after an enable pulse", 1);
     wait_status(STATUS_CORE_ENABLED, 0, 2000, "CORE_ENABLED after an enable pulse");
+    configure(40'h21_0000_0040, LIMIT_TOP, 4'h5, 3'h1);
+    check_enable_lock();
     configure(40'h21_0000_0040, LIMIT_TOP, 4'h5, 3'h1);
 
     // ENABLE written 0 and 1 back to back restarts the core at BASE
@@ -2138,6 +2416,11 @@ module vertex_compactor_tb;
     finish_bench();
   end
 
+  initial if (test_name == "late_responses") begin
+    test_late_responses();
+    finish_bench();
+  end
+
   initial if (test_name == "stalls") begin
     test_stalls();
     finish_bench();
@@ -2179,7 +2462,7 @@ module vertex_compactor_tb;
   end
 
   initial begin
-    if (!(test_name inside {"workload", "mixed", "beats", "stalls", "core_reset", "fabric_reset", "registers", "errors", "idle_wake", "cases", "desc_backpressure"})) begin
+    if (!(test_name inside {"workload", "mixed", "beats", "late_responses", "stalls", "core_reset", "fabric_reset", "registers", "errors", "idle_wake", "cases", "desc_backpressure"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end

@@ -198,6 +198,15 @@ module reset_xcheck_tb;
     ahb_access(1'b1, address, data, ignored);
   endtask
 
+  // Fabric edge at which ahb_hresetn was last sampled low or the write that cleared ENABLE ended
+  int fabric_cycle = 0;
+  int lock_start = 0;
+
+  always @(posedge ahb_hclk) begin
+    fabric_cycle <= fabric_cycle + 1;
+    if (ahb_hresetn !== 1'b1) lock_start <= fabric_cycle;
+  end
+
   task automatic wait_core_enabled(bit value);
     bit [31:0] status;
     for (int i = 0; i < 100; i++) begin
@@ -207,10 +216,11 @@ module reset_xcheck_tb;
     fail($sformatf("STATUS.CORE_ENABLED did not become %0d", value));
   endtask
 
-  // Configuration takes writes only once the enable has been low for 32 fabric cycles.
+  // Configuration takes writes only from the 32nd fabric cycle after ENABLE was last 1 and after the fabric reset.
   task automatic enable_core();
     ahb_write(REG_CTRL, 32'd0);
-    repeat (40) @(posedge ahb_hclk);
+    lock_start = fabric_cycle;
+    while (fabric_cycle < lock_start + 34) @(posedge ahb_hclk);
     wait_core_enabled(1'b0);
     ahb_write(REG_BASE_LOW, 32'h0001_0000);
     ahb_write(REG_LIMIT_LOW, 32'hFFFF_FFC0);
