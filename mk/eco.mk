@@ -73,14 +73,21 @@ eco: $(ECO_REPAIR_RESULTS)/6_final.gds
 
 # The incremental route of the ECO reroutes nets well beyond the patch and can cost a few picoseconds on unrelated
 # paths, so the routed ECO database goes through the repair stage once more, as the base does. When nothing fails it
-# is copied unchanged.
-$(STAMPS)/eco_repair: $(STAMPS)/eco flow/repair.tcl flow/port_buffers.tcl flow/reset_hold.tcl FORCE
+# is copied unchanged. Its setup margin is 25 ps, not the base's 5: the patch's nets to the spares are long, and on
+# release_5's database the repair reached +5.7 ps on its estimates and -14.0 ps once routed and extracted.
+ECO_REPAIR_SETUP_MARGIN = 25
+
+$(STAMPS)/eco_repair_margin: FORCE
+	$(call list_stamp,$(ECO_REPAIR_SETUP_MARGIN))
+
+$(STAMPS)/eco_repair: $(STAMPS)/eco $(STAMPS)/eco_repair_margin flow/repair.tcl flow/port_buffers.tcl \
+                      flow/reset_hold.tcl FORCE
 	$(stamp)
 
 $(ECO_REPAIR_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_repair | $(ECO_RESULTS)/6_final.gds
 	rm -f $(ECO_REPAIR_RESULTS)/repair_summary.txt
 	$(ORFS_LAYOUT) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_repair \
-	    REPAIR_SOURCE=$(CURDIR)/$(ECO_RESULTS)
+	    REPAIR_SOURCE=$(CURDIR)/$(ECO_RESULTS) REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN)
 	if grep -q '^unchanged' $(ECO_REPAIR_RESULTS)/repair_summary.txt; then \
 	    for f in 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds; do cp $(ECO_RESULTS)/$$f $(ECO_REPAIR_RESULTS)/$$f; done; \
 	    cp $(ECO_RESULTS)/6_final.odb $@; \
