@@ -45,34 +45,51 @@ eco-id-plan: $(ECO_ID_WORK)/edit.json
 # and the splice of the new wires into the edited database. The router does not hold new wires to the corner
 # spacing of special wiring, so its rule check runs on the spliced database, and the nets that it finds against a
 # new wire keep their own wires as signal nets in the next pass, at most six. Nothing is placed, sized, repaired
-# or filled.
+# or filled. A plan whose new wires still break rules after the six passes is dropped, and the next plan leaves its
+# spares out, at most three plans (on release_5's database the first pair's NOR2 left a min-width marker on its
+# output net in every pass).
 ECO_ID_PASSES = 1 2 3 4 5 6
+ECO_ID_PLANS  = 1 2 3
 ECO_ID_METAL  = $(ECO_ID_PYTHON) scripts/eco_id/metal_route.py
 
 $(ECO_ID_RESULTS)/6_1_fill.odb: $(ECO_ID_WORK)/edit.json scripts/eco_id/metal_route.py scripts/eco_id/rule_check.tcl
 	mkdir -p $(ECO_ID_RESULTS) $(ECO_ID_WORK)
-	rm -f $(ECO_ID_WORK)/check_*.json $(ECO_ID_WORK)/spliced_*.odb
-	$(ECO_ID_METAL) apply --odb $(ECO_ID_START)/6_final.odb --edit $(ECO_ID_WORK)/edit.json \
-	    --out $(ECO_ID_WORK)/edited.odb --def $(ECO_ID_WORK)/edited.def --changed $(ECO_ID_WORK)/changed.json
-	nearby=; for pass in $(ECO_ID_PASSES); do \
-	    $(ECO_ID_METAL) route --lef $(ECO_ID_LEF) --def $(ECO_ID_WORK)/edited.def --odb $(ECO_ID_WORK)/edited.odb \
-	        --changed $(ECO_ID_WORK)/changed.json --threads $(ECO_ID_THREADS) --drc $(ECO_ID_WORK)/route_drc_$$pass.rpt \
-	        $$nearby --out $(ECO_ID_WORK)/routed_$$pass.odb > $(ECO_ID_WORK)/route_$$pass.log 2>&1 \
-	        || { tail -40 $(ECO_ID_WORK)/route_$$pass.log; exit 1; }; \
-	    grep -E "^(held|detailed route|nearby nets)" $(ECO_ID_WORK)/route_$$pass.log | cut -c1-400; \
-	    $(ECO_ID_METAL) splice --odb $(ECO_ID_WORK)/edited.odb --routed $(ECO_ID_WORK)/routed_$$pass.odb \
-	        --changed $(ECO_ID_WORK)/changed.json --out $(ECO_ID_WORK)/spliced_$$pass.odb || exit 1; \
-	    CHECK_DATABASE=$(ECO_ID_WORK)/spliced_$$pass.odb CHECK_CHANGED=$(ECO_ID_WORK)/changed.json \
-	        CHECK_REPORT=$(ECO_ID_WORK)/rule_check_$$pass.rpt openroad -no_init -threads $(ECO_ID_THREADS) -exit \
-	        scripts/eco_id/rule_check.tcl > $(ECO_ID_WORK)/rule_check_$$pass.log 2>&1 \
-	        || { tail -20 $(ECO_ID_WORK)/rule_check_$$pass.log; exit 1; }; \
-	    $(ECO_ID_METAL) check --changed $(ECO_ID_WORK)/changed.json --drc $(ECO_ID_WORK)/rule_check_$$pass.rpt \
-	        $$nearby --out $(ECO_ID_WORK)/check_$$pass.json || exit 1; \
-	    if grep -q '"markers": 0' $(ECO_ID_WORK)/check_$$pass.json; then \
-	        cp $(ECO_ID_WORK)/spliced_$$pass.odb $@.new; break; fi; \
-	    nearby="--nearby $(ECO_ID_WORK)/check_$$pass.json"; \
+	rm -f $@.new
+	excluded=; for plan in $(ECO_ID_PLANS); do \
+	    if [ $$plan -gt 1 ]; then \
+	        excluded="$$excluded $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["spares"])' \
+	            $(ECO_ID_WORK)/edit.json)"; \
+	        echo "eco_id: plan $$((plan - 1)) still breaks rules after $(lastword $(ECO_ID_PASSES)) passes; plan $$plan leaves out$$excluded"; \
+	        cp $(ECO_ID_WORK)/plan_report.txt $(ECO_ID_WORK)/plan_report_$$((plan - 1)).txt; \
+	        $(ECO_ID_PYTHON) scripts/eco_id/plan_edit.py --odb $(ECO_ID_START)/6_final.odb \
+	            --netlist $(ECO_ID_START)/6_final.v --liberty $(ECO_LIBERTY) --work $(ECO_ID_WORK)/proofs \
+	            --exclude $$excluded --out $(ECO_ID_WORK)/edit.json.new --report $(ECO_ID_WORK)/plan_report.txt || exit 1; \
+	        mv $(ECO_ID_WORK)/edit.json.new $(ECO_ID_WORK)/edit.json; \
+	    fi; \
+	    rm -f $(ECO_ID_WORK)/check_*.json $(ECO_ID_WORK)/spliced_*.odb; \
+	    $(ECO_ID_METAL) apply --odb $(ECO_ID_START)/6_final.odb --edit $(ECO_ID_WORK)/edit.json \
+	        --out $(ECO_ID_WORK)/edited.odb --def $(ECO_ID_WORK)/edited.def --changed $(ECO_ID_WORK)/changed.json || exit 1; \
+	    nearby=; for pass in $(ECO_ID_PASSES); do \
+	        $(ECO_ID_METAL) route --lef $(ECO_ID_LEF) --def $(ECO_ID_WORK)/edited.def --odb $(ECO_ID_WORK)/edited.odb \
+	            --changed $(ECO_ID_WORK)/changed.json --threads $(ECO_ID_THREADS) --drc $(ECO_ID_WORK)/route_drc_$$pass.rpt \
+	            $$nearby --out $(ECO_ID_WORK)/routed_$$pass.odb > $(ECO_ID_WORK)/route_$$pass.log 2>&1 \
+	            || { tail -40 $(ECO_ID_WORK)/route_$$pass.log; exit 1; }; \
+	        grep -E "^(held|detailed route|nearby nets)" $(ECO_ID_WORK)/route_$$pass.log | cut -c1-400; \
+	        $(ECO_ID_METAL) splice --odb $(ECO_ID_WORK)/edited.odb --routed $(ECO_ID_WORK)/routed_$$pass.odb \
+	            --changed $(ECO_ID_WORK)/changed.json --out $(ECO_ID_WORK)/spliced_$$pass.odb || exit 1; \
+	        CHECK_DATABASE=$(ECO_ID_WORK)/spliced_$$pass.odb CHECK_CHANGED=$(ECO_ID_WORK)/changed.json \
+	            CHECK_REPORT=$(ECO_ID_WORK)/rule_check_$$pass.rpt openroad -no_init -threads $(ECO_ID_THREADS) -exit \
+	            scripts/eco_id/rule_check.tcl > $(ECO_ID_WORK)/rule_check_$$pass.log 2>&1 \
+	            || { tail -20 $(ECO_ID_WORK)/rule_check_$$pass.log; exit 1; }; \
+	        $(ECO_ID_METAL) check --changed $(ECO_ID_WORK)/changed.json --drc $(ECO_ID_WORK)/rule_check_$$pass.rpt \
+	            $$nearby --out $(ECO_ID_WORK)/check_$$pass.json || exit 1; \
+	        if grep -q '"markers": 0' $(ECO_ID_WORK)/check_$$pass.json; then \
+	            cp $(ECO_ID_WORK)/spliced_$$pass.odb $@.new; break; fi; \
+	        nearby="--nearby $(ECO_ID_WORK)/check_$$pass.json"; \
+	    done; \
+	    [ -f $@.new ] && break; \
 	done; \
-	[ -f $@.new ] || { echo "eco_id: the new wires still break rules after $(lastword $(ECO_ID_PASSES)) passes"; exit 1; }
+	[ -f $@.new ] || { echo "eco_id: no plan of $(lastword $(ECO_ID_PLANS)) routes without breaking rules"; exit 1; }
 	cp $(ECO_ID_START)/6_final.sdc $(ECO_ID_RESULTS)/6_1_fill.sdc
 	mv $@.new $@
 

@@ -183,6 +183,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--bit", type=int, default=16, help="the ID bit that the revision sets")
+    parser.add_argument("--exclude", nargs="*", default=[], help="spares that an earlier plan could not route")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
     import odb
@@ -286,7 +287,7 @@ def main():
     for instance in block.getInsts():
         name = instance.getName()
         master = instance.getMaster().getName()
-        if not name.startswith("spare_") or name.endswith("_tie"):
+        if not name.startswith("spare_") or name.endswith("_tie") or name in arguments.exclude:
             continue
         kind = re.match(r"([A-Z0-9]+)x", master)
         if not kind or kind.group(1) not in spares:
@@ -377,7 +378,8 @@ def main():
         f" the least wire",
         f"spare {gate} ({block.findInst(gate).getMaster().getName()}) at {where(gate)}: the unused AO22 of that pair",
         f"estimated wire of the changed nets: {wire:.0f} um (star estimate)",
-        f"unused spares before the change: {len(spares['NOR2'])} NOR2, {len(spares['AO22'])} AO22",
+        f"unused spares before the change: {len(spares['NOR2'])} NOR2, {len(spares['AO22'])} AO22"
+        + (f", leaving out {' '.join(arguments.exclude)}" if arguments.exclude else ""),
     ]
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(report) + "\n")
