@@ -64,7 +64,7 @@ $(STAMPS)/netlist: $(RTL) flow/config.mk flow/synth.tcl $(STAMPS)/dont_use_synth
 $(STAMPS)/synth: $(STAMPS)/netlist $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/floorplan: $(STAMPS)/synth flow/core_area.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
+$(STAMPS)/floorplan: $(STAMPS)/synth flow/outline.tcl flow/core_area.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl \
                      $(STAMPS)/dont_use_layout FORCE
 	$(stamp)
 
@@ -96,8 +96,9 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth | $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
+# The base keeps its released outline. Its settings name the sizing script, which the speed grade's settings share.
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan | $(RESULTS)/1_synth.odb
-	$(ORFS_LAYOUT) do-floorplan
+	$(ORFS_LAYOUT) PRE_FLOORPLAN_TCL=$(CURDIR)/flow/outline.tcl do-floorplan
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place | $(RESULTS)/2_floorplan.odb
 	$(ORFS_LAYOUT) do-place
