@@ -309,3 +309,14 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 0
      - 10,228 / 10,231 / 10,231 / 10,354 um2
      - 55,568 / 55,591 / 55,591 / 58,673
+   * - `release_5 <release_5.rst>`_
+     - The repairs of 1.3 through a new run of all four revisions (clone of d00c556, brought forward to 8a7dda0 and
+       dde61d9): base SIGNOFF PASS at an outline 0.216 um narrower than the released one; speed grade SIGNOFF FAIL
+       (frozen against that base, port skew 61.7 ps)
+     - +27.8 / +16.1 / - / +5.6 ps
+     - 0
+     - +3.5 / - / - / +5.3 ps
+     - 0
+     - 0
+     - 
+     - 55,735 / - / - / 59,799
