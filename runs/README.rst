@@ -312,11 +312,11 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
    * - `release_5 <release_5.rst>`_
      - The repairs of 1.3 through a new run of all four revisions (clone of d00c556, brought forward to 8a7dda0 and
        dde61d9): base SIGNOFF PASS at an outline 0.216 um narrower than the released one; speed grade SIGNOFF FAIL
-       (frozen against that base, port skew 61.7 ps)
+       (frozen against that base, port skew 61.7 ps); 1.0 ECO SIGNOFF PASS; ID revision not made
      - +27.8 / +16.1 / - / +5.6 ps
      - 0
-     - +3.5 / - / - / +5.3 ps
+     - +3.5 / +8.8 / - / +5.3 ps
      - 0
      - 0
      - 
-     - 55,735 / - / - / 59,799
+     - 55,735 / 55,711 / - / 59,799

@@ -5,9 +5,11 @@ A fresh clone of commit d00c556 (the RTL and constraint repairs) beside the shar
 an empty folder under ``/var/cache``, then ``make signoff-builds`` from 20:55 to 23:17. The clone was then brought
 forward to 8a7dda0 (the testbench, the crossing bench, the specification and the ECO repair margin, below), where
 ``make signoff SIGNOFF_ARGS=--record`` made again only the stages whose inputs had changed: the 1.0 ECO's repair
-stage and the ID revision. At dde61d9 the ID revision's metal-only stage was made once more by ``make eco-id``.
+stage and the ID revision. At dde61d9 the ID revision's metal-only stage was tried once more by ``make eco-id``,
+beside the sign-off runs, and stopped by hand in its second plan; the chain's sign-off of the ID revision therefore
+found no database and failed at its design check.
 This is therefore not a clean release run. It showed two faults of the flow that the new layouts met, and the base's
-outline moved (below), so the release run of 1.3 is run release_6.
+outline moved (below), so the release run of 1.3 is to be run release_6.
 
 The repairs
 -----------
@@ -48,15 +50,20 @@ What went wrong in the layouts
      - The die came out 174.420 x 125.820 um in place of the released 174.636 x 125.820 um: the core is sized from
        the synthesized netlist, and the repairs removed 107 reset gates
    * - 1.0 ECO
-     - after the ECO repair stage with a 5 ps margin, setup -14.0 ps at SS on ``master.check_end[33]``
+     - after the ECO repair stage with a 5 ps margin, setup -14.0 ps at SS on ``master.check_end[33]``; with 25 ps,
+       SIGNOFF PASS, 29 passed (setup +16.1 ps, hold +8.8 ps; 115 cells added, 4 resized, 0 moved, 139 removed)
      - The patch's path from ``master.block_beats[2]`` runs through long nets to the spares (``eco_25``, AOI22x1,
        145 ps slew), and the repair reached +5.7 ps on its own estimates but -14.0 ps once routed. With a 25 ps
        margin (8a7dda0) the stage gave +16.1 ps
    * - ID revision
-     - the first plan's metal-only route kept 3 to 6 markers through its six passes
-     - The plan's NOR2 ``spare_master_8`` left a min-width and an end-of-line marker on its own output net
-       (``net388``, at 148.64, 43.90 um on M3) in every pass. The stage now drops such a plan and plans again without
-       its spares (dde61d9)
+     - not made: the first plan's metal-only route kept 3 to 6 markers through its six passes, the second 3 to 4
+       (stopped in its fifth pass)
+     - The first plan's NOR2 ``spare_master_8`` left a min-width and an end-of-line marker on its own output net
+       (``net388``, at 148.64, 43.90 um on M3) in every pass, so the stage now drops such a plan and plans again
+       without its spares (dde61d9). The second plan (``spare_packer_12`` and ``spare_packer_24``) kept a
+       corner-spacing marker between the changed net ``net389`` and ``_07982_`` at (108.45, 16.89) um on M3, which
+       the first plan had as well (against ``net387``), so a new plan does not cure it; the router reports 0
+       markers in its scratch session each time. Not solved
    * - Speed grade
      - SIGNOFF FAIL: frozen and clocks; setup +5.6 ps at SS
      - frozen: the base's outline had moved, so 531 pins, the outline and the M8 straps differ from it. clocks: port
@@ -66,6 +73,35 @@ What went wrong in the layouts
 The speed grade's two delay buffers on every clock leaf of the registers behind the ready inputs (run speed_9) were
 set for a tree that clocked those registers up to 75 ps early. This layout's tree clocks them near the mean, so the
 buffers make them late. The number of buffers has to follow each leaf's arrival; that is the next speed grade run.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - 1.0 ECO
+     - Speed grade
+   * - Core skew at SS, TT, FF
+     - 60.4, 49.6, 44.1 ps
+     - not ended when this was written
+     - 96.4 ps at SS (limit 80, FAIL), 73.8 at TT, 61.6 at FF
+   * - Idle against load
+     - 1.573 / 28.072 mW, 5.6%
+     - 
+     - 1.636 / 35.091 mW, 4.7%
+   * - Utilization, Vt mix
+     - 46.1%; SLVT 7.7%
+     - 
+     - 46.8%; SLVT 23.4%, spare distance 24.5 um
+   * - Scan shift, four-state reset simulation
+     - 8 chains, 6,532 flops; pass
+     - pass
+     - 8 chains, 6,532 flops; pass
+
+The speed grade's core skew fails for the same cause as its port skew.
 
 Stages
 ------
