@@ -1,13 +1,13 @@
 # LATER CLOCK FOR THE READY REGISTERS
 
-# The speed grade clocks the registers behind its AXI ready inputs (READY_CLOCK_DELAY_INPUTS) later where the tree
-# clocks them early, by up to READY_CLOCK_DELAY_STAGES delay buffers on each clock leaf that reaches them. The port
-# budgets count from the mean clock arrival of all registers: in speed_8 the tree clocked these registers up to 75 ps
-# before it, and the routed axi_wready path into master.k_data[176] missed by 17.8 ps. Each leaf gets the number of
-# buffers that brings its registers' mean arrival at the slow corner nearest the mean of all registers, since on
-# release_5's tree two buffers on every leaf made them late and port skew reached 61.7 ps against 45.4. The buffers
-# go in once the tree is built and before the mode's SDC is read again, so that the mean, and with it every port
-# budget, counts them, and before repair, which mends the hold paths into these registers.
+# The speed grade clocks the registers behind its AXI ready inputs (READY_CLOCK_DELAY_INPUTS) later, by
+# READY_CLOCK_DELAY_STAGES delay buffers on each clock leaf that reaches them. The port budgets count from the mean
+# clock arrival of all registers, and the tree clocked these registers up to 75 ps before it: in speed_8 the
+# routed axi_wready path into master.k_data[176] missed by 17.8 ps with its register clocked at 331 ps against a
+# reference of 406 ps. Paths from these registers had at least 40 ps of setup slack there, and that one ran
+# between two of them; the next was 68 ps. The buffers go in once the tree is built and before the mode's SDC is
+# read again, so that the mean, and with it every port budget, counts them, and before repair, which mends the
+# hold paths into these registers.
 set ready_inputs $::env(READY_CLOCK_DELAY_INPUTS)
 set ready_stages $::env(READY_CLOCK_DELAY_STAGES)
 set ready_buffer BUFx12_ASAP7_75t_L
@@ -46,33 +46,18 @@ foreach inst [dict values $registers] {
   dict lappend leaves [$net getName] $iterm
 }
 
-# The mean arrival of all registers and the delay of one buffer at the slow corner, in picoseconds
-lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
-set mean_arrival [expr {1e12 * [dict get $clock_means slow]}]
-set stage_delay $::env(READY_CLOCK_DELAY_STAGE_PS)
-
 set inserted 0
-set delayed_leaves 0
 dict for {net_name iterms} $leaves {
   set x 0.0
   set y 0.0
-  set arrival 0.0
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set x [expr {$x + $pin_x}]
     set y [expr {$y + $pin_y}]
-    set arrival [expr {$arrival + 1e12 * [dict get [pin_arrival [[$iterm getInst] getName]/CLK] slow]}]
-  }
-  set arrival [expr {$arrival / [llength $iterms]}]
-  set stages [expr {min($ready_stages, max(0, int(round(($mean_arrival - $arrival) / $stage_delay))))}]
-  utl::report [format "Ready clock delay: %s at %.1f ps against a mean of %.1f ps, %d buffers" $net_name $arrival \
-    $mean_arrival $stages]
-  if {$stages > 0} {
-    incr delayed_leaves
   }
   set location [list [expr {$x / [llength $iterms] / $dbu}] [expr {$y / [llength $iterms] / $dbu}]]
   set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/CLK}]
-  for {set stage 0} {$stage < $stages} {incr stage} {
+  for {set stage 0} {$stage < $ready_stages} {incr stage} {
     set net [get_nets -of_objects [lindex $pins 0]]
     insert_buffer -buffer_cell $ready_buffer -net $net -load_pins $pins -location $location \
       -buffer_name ready_clock_delay -net_name ready_clock_delayed
@@ -83,7 +68,7 @@ dict for {net_name iterms} $leaves {
     }
   }
 }
-utl::report [format "Ready clock delay: %d registers behind %s on %d leaf nets, %d buffers on %d of them (at most %d a leaf)" \
-  [dict size $registers] $ready_inputs [dict size $leaves] $inserted $delayed_leaves $ready_stages]
+utl::report [format "Ready clock delay: %d registers behind %s on %d leaf nets, %d buffers (%d a leaf)" \
+  [dict size $registers] $ready_inputs [dict size $leaves] $inserted $ready_stages]
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
