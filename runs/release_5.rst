@@ -74,6 +74,23 @@ The speed grade's two delay buffers on every clock leaf of the registers behind 
 set for a tree that clocked those registers up to 75 ps early. This layout's tree clocks them near the mean, so the
 buffers make them late. The number of buffers has to follow each leaf's arrival; that is the next speed grade run.
 
+The per-leaf delay tried after this run
+---------------------------------------
+
+Commit 3b1cdd0 gave each ready register leaf as many buffers (0 to 2, 22.5 ps each) as bring its registers' mean
+arrival nearest the mean of all registers. Read on this run's clock tree stage, which has the two buffers, the leaves
+stand 33 to 56 ps after the mean, so the script chooses none. In run release_6 (same RTL and placement settings) its
+clock tree stage logged::
+
+    Ready clock delay: clknet_leaf_30_descriptors.clk_regs at 432.1 ps against a mean of 412.6 ps, 0 buffers
+    Ready clock delay: 704 registers behind axi_awready axi_wready on 74 leaf nets, 0 buffers on 0 of them
+    [INFO RSZ-0094] Found 550 endpoints with setup violations.
+        final | ... |  -45.468 | ... | master.master_busy$_DFF_P_/D
+
+against -6.8 ps with two buffers on every leaf here. The ready input paths need their registers about 65 ps after the
+mean, and port skew allows 45.4 ps, so neither number of buffers closes them; 63b53d9 reverts the change and
+release_6's speed grade was stopped there.
+
 Own checks
 ----------
 
