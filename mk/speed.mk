@@ -33,13 +33,13 @@ $(STAMPS)/$(SPEED_VARIANT)_floorplan: $(STAMPS)/$(SPEED_VARIANT)_synth speed/out
 	$(stamp)
 
 $(STAMPS)/$(SPEED_VARIANT)_place: $(STAMPS)/$(SPEED_VARIANT)_floorplan flow/fanout.tcl flow/lane_merge_region.tcl flow/post_global_place.tcl \
-                       flow/scan_stitch.tcl flow/spare_clusters.tcl flow/supply_connect.tcl FORCE
+                       flow/scan_stitch.tcl flow/spare_clusters.tcl flow/supply_connect.tcl speed/ready_cone.tcl FORCE
 	$(stamp)
 
 include speed/cts.mk
 
 $(STAMPS)/$(SPEED_VARIANT)_cts: $(STAMPS)/$(SPEED_VARIANT)_place flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl flow/clock_report.tcl \
-                     flow/port_buffers.tcl flow/vt_swap.tcl flow/ready_clock_delay.tcl speed/cts.mk FORCE
+                     flow/port_buffers.tcl flow/vt_swap.tcl speed/cts.mk FORCE
 	$(stamp)
 
 $(STAMPS)/$(SPEED_VARIANT)_grt: $(STAMPS)/$(SPEED_VARIANT)_cts flow/route.mk flow/global_route.tcl flow/fanout.tcl flow/global_route_post.tcl \

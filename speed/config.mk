@@ -35,6 +35,12 @@ export CLOCK_GATE_FREE_INPUTS = axi_awready axi_wready
 # The ready inputs' buffers move to their pins (flow/cts_prepare.tcl).
 export READY_PIN_BUFFERS = axi_awready axi_wready desc_ready
 
+# The cone behind axi_awready moves next to its pin after global placement (speed/ready_cone.tcl), into the box
+# between the eastern queue SRAM's halo and the east edge, above y = 92.5 um.
+export POST_GLOBAL_PLACE_TCL = $(SPEED_DIR)/ready_cone.tcl
+export READY_CONE_INPUTS     = axi_awready
+export READY_CONE_BOX        = 161.0 92.5 172.2 123.4
+
 # SLVT goes onto the cells of paths under 50 ps of setup slack at SS before the tree's repair, up to 26% of the
 # cells (flow/vt_swap.tcl); the limit is 28%, and the rest is left to the repairs. speed_7 swapped under 25 ps up
 # to 20%, reached the cap, and lost 5 ps more in routing; its idle power was 5.0% against 15%.
