@@ -319,11 +319,14 @@ within this table.
      - Registers whose enable depends on ``axi_awready`` or ``axi_wready`` stay out of the clock gates, with the
        ready as the last select into them and those multiplexers mapped on their own, and the ready inputs'
        buffers stand at their pins. After routing the ready paths still missed (speed_8: -17.8 ps), because the
-       tree clocked their registers up to 75 ps before the mean arrival from which the port budgets count; their
-       clock leaves now get two delay buffers. No RTL change was needed, so no proof at the ports is due
+       tree clocked their registers up to 75 ps before the mean arrival from which the port budgets count. Release
+       1.2 gave their clock leaves two delay buffers; release 1.3 instead moves the cone behind ``axi_awready``
+       beside its pin after global placement (``speed/ready_cone.tcl``), since port skew bounds how late those
+       registers may be clocked. No RTL change was needed, so no proof at the ports is due
      - Runs speed_1 to speed_6 (``axi_awready`` from -90.8 to -17.9 ps after the tree's repair), speed_8 and
-       speed_9 (ready inputs +26 ps after the tree's repair, +20.7 ps routed at sign-off); sign-off of
-       vertex_compactor-1100 on speed_9, whose RTL check proves the netlist equal to the base RTL
+       speed_9 (ready inputs +26 ps after the tree's repair, +20.7 ps routed at sign-off), trial speed_aw (+1.2 ps
+       after the tree's repair with the cone moved, -45.5 ps without it in run release_6); sign-off of
+       vertex_compactor-1100, whose RTL check proves the netlist equal to the base RTL
    * - S2
      - The starting utilization must stay at 46 +/- 1% in the base's core, which leaves about 160 um2 of cells;
        the delay-mapping synthesis script costs about 28% of area

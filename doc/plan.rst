@@ -586,8 +586,8 @@ tree's setup repair at SS (runs speed_1 to speed_6):
   select went into the adders of the burst address and the byte counter (-265 ps), so the feedback multiplexers are
   mapped on their own. This adds about 165 um2 of cells, and the starting utilization is 46.9%.
 
-No RTL change was needed. Placement regions, the ready registers' places and the root gates' enable paths were not
-changed, since the reports showed no path that needed them.
+No RTL change was needed. The root gates' enable paths were not changed, since the reports showed no path that
+needed them; the ready registers' places are set as described below.
 
 The first routed attempt (speed_7) missed by 18.8 ps at sign-off, with the misses spread over the packer, the read
 crossbar, the analyzer and both ready inputs, and with SLVT at the swap script's cap of 20%. The second attempt
@@ -598,14 +598,21 @@ its band. After the tree's repair no path inside the block was under +10 ps and 
 routing the block met inside, but the ready inputs missed by 17.8 ps (``axi_wready``) and 9.7 ps (``axi_awready``),
 and the repair stage stopped in its incremental global route (GRT-0116).
 
-The timing of those paths showed the cause: the port budgets count from the registers' mean clock arrival (406 ps
-at SS), and the tree clocked the registers behind the ready inputs, which hang on the output clock gate's tree, up
-to 75 ps before it. The paths that start at those 704 registers had at least 40 ps of setup slack, so the third
-attempt (speed_9) clocks them later: once the tree is built, every clock leaf that reaches one of them gets two
-BUFx12 delay buffers ahead of them (``flow/ready_clock_delay.tcl``, about 45 ps at SS), before the mode's SDC is read
-again and before the repairs. After the tree's repair the worst path read +17.9 ps and the ready inputs +26 ps;
-routed, +20.7 ps at sign-off, with core skew 72.1 ps. The repair stage of the speed grade passes
-``-allow_congestion`` to its incremental global route, so that such overflow goes to the detailed route.
+The port budgets count from the registers' mean clock arrival, and port skew holds every register with a port path
+within 45.4 ps of it, so a ready path can't be mended by clocking its registers later. In release 1.2 (speed_9)
+every clock leaf of the registers behind the ready inputs had two BUFx12 delay buffers, set for a tree that clocked
+them up to 75 ps early; on the placement of release 1.3 the tree clocks them near the mean, and the same buffers made
+them late (port skew 61.7 ps at SS in run release_5). The ready paths themselves therefore got shorter. Global
+placement had put the cone behind ``axi_awready`` (152 registers and 435 gates: the issue logic, burst address and
+length, the AW payload, the accepted-burst queue and ``master_busy``) some 90 um from its pin, beside the W channel,
+so its path crossed the core twice and its issue enable ran through 150 ps of buffers. After global placement,
+``speed/ready_cone.tcl`` moves every cell of that cone, in order, into the box between the eastern queue SRAM's halo
+and the east edge beside the address pins (161.0 to 172.2 um by 92.5 to 123.4 um, which placement had left almost
+empty), before the scan chains are stitched; the detailed placer legalizes them. No register is clocked later than
+the tree leaves it. In the trial speed_aw the worst path after the tree's repair read +1.2 ps (``axi_awready`` into
+``master.master_busy``), against -45.5 ps without the move, and the W channel's port registers sat 20 to 32 ps after
+the mean arrival. The repair stage of the speed grade passes ``-allow_congestion`` to its incremental global route,
+so that such overflow goes to the detailed route.
 
 Spares form 20 small clusters of eight gates (NAND2, NOR2, INV, AO22 and AOI21) on a grid of 5 by 4 over the core, so
 that every register has a cluster within 30 um (``flow/spare_clusters.tcl``). The own checks report the largest
