@@ -44,10 +44,13 @@ eco-id-plan: $(ECO_ID_WORK)/edit.json
 # Reconnection of placed cells, a scratch route of the changed nets with every other net held as special wiring,
 # and the splice of the new wires into the edited database. The router does not hold new wires to the corner
 # spacing of special wiring, so its rule check runs on the spliced database, and the nets that it finds against a
-# new wire keep their own wires as signal nets in the next pass, at most six. Nothing is placed, sized, repaired
-# or filled. A plan whose new wires still break rules after the six passes is dropped, and the next plan leaves its
-# spares out, at most three plans (on release_5's database the first pair's NOR2 left a min-width marker on its
-# output net in every pass).
+# new wire keep their own wires as signal nets in the next pass, at most six. The same check runs on the unchanged
+# 1.0 ECO database in the same box, and a marker that it finds there too (same type, nets and box) is not counted:
+# in run release_5 it found 84 markers in that box of the 1.0 ECO database, which passed sign-off's rule deck, and
+# the third plan's three remaining markers, on a rerouted neighbour, were among them. Nothing is placed, sized,
+# repaired or filled. A plan whose new wires still break rules after the six passes is dropped, and the next plan
+# leaves its spares out, at most three plans (on release_5's database the first two plans kept a corner-spacing
+# marker between a changed net and a held neighbour, which the unchanged database does not have).
 ECO_ID_PASSES = 1 2 3 4 5 6
 ECO_ID_PLANS  = 1 2 3
 ECO_ID_METAL  = $(ECO_ID_PYTHON) scripts/eco_id/metal_route.py
@@ -81,8 +84,12 @@ $(ECO_ID_RESULTS)/6_1_fill.odb: $(ECO_ID_WORK)/edit.json scripts/eco_id/metal_ro
 	            CHECK_REPORT=$(ECO_ID_WORK)/rule_check_$$pass.rpt openroad -no_init -threads $(ECO_ID_THREADS) -exit \
 	            scripts/eco_id/rule_check.tcl > $(ECO_ID_WORK)/rule_check_$$pass.log 2>&1 \
 	            || { tail -20 $(ECO_ID_WORK)/rule_check_$$pass.log; exit 1; }; \
+	        CHECK_DATABASE=$(ECO_ID_START)/6_final.odb CHECK_CHANGED=$(ECO_ID_WORK)/changed.json \
+	            CHECK_REPORT=$(ECO_ID_WORK)/unchanged_check_$$pass.rpt openroad -no_init -threads $(ECO_ID_THREADS) -exit \
+	            scripts/eco_id/rule_check.tcl > $(ECO_ID_WORK)/unchanged_check_$$pass.log 2>&1 \
+	            || { tail -20 $(ECO_ID_WORK)/unchanged_check_$$pass.log; exit 1; }; \
 	        $(ECO_ID_METAL) check --changed $(ECO_ID_WORK)/changed.json --drc $(ECO_ID_WORK)/rule_check_$$pass.rpt \
-	            $$nearby --out $(ECO_ID_WORK)/check_$$pass.json || exit 1; \
+	            --baseline $(ECO_ID_WORK)/unchanged_check_$$pass.rpt $$nearby --out $(ECO_ID_WORK)/check_$$pass.json || exit 1; \
 	        if grep -q '"markers": 0' $(ECO_ID_WORK)/check_$$pass.json; then \
 	            cp $(ECO_ID_WORK)/spliced_$$pass.odb $@.new; break; fi; \
 	        nearby="--nearby $(ECO_ID_WORK)/check_$$pass.json"; \

@@ -4,15 +4,17 @@
                                                 --drc DRC.rpt --threads N [--nearby CHECK.json] --out ROUTED.odb
        openroad -python metal_route.py splice --odb EDITED.odb --routed ROUTED.odb --changed CHANGED.json
                                                 --out RESULT.odb
-       openroad -python metal_route.py check  --changed CHANGED.json --drc RULE_CHECK.rpt --out CHECK.json
+       openroad -python metal_route.py check  --changed CHANGED.json --drc RULE_CHECK.rpt --baseline UNCHANGED.rpt
+                                                --out CHECK.json
 
 The ID revision's metal-only stage. apply reconnects placed cells as the edit says and takes the wires off the nets
 whose pins changed. route loads that database from its DEF in a scratch session, turns every other net into
 special wiring, which the routers keep and route around, and routes the changed nets alone. splice copies the new
 wires of the changed nets, and of any other net that the router changed, into the edited database, so that every
 other wire stays as it was. The router does not hold new wires to the corner spacing of special wiring, so check
-reads the router's rule check of the spliced database (rule_check.tcl) and names the nets that a marker finds
-against a new wire. Those keep their own wires as signal nets in the next route, where the router sees them.
+reads the router's rule check of the spliced database (rule_check.tcl), leaves out the markers that the same check
+finds in the unchanged database, and names the nets that a remaining marker finds against a new wire. Those keep
+their own wires as signal nets in the next route, where the router sees them.
 """
 
 import argparse
@@ -256,31 +258,50 @@ def splice(arguments):
 
 # CHECK
 
-def check(arguments):
-    """Reads the router's rule check of the spliced database (rule_check.tcl). Every marker that involves a
-    spliced net is counted, and the other nets in those markers are written out for the next pass."""
-    with open(arguments.changed) as handle:
-        spliced = set(json.load(handle)["splice"])
-    with open(arguments.drc) as handle:
+def read_markers(path):
+    """(type, sources, box) of each marker in a rule check report; a line that doesn't parse fails."""
+    with open(path) as handle:
         text = handle.read()
     markers = re.findall(r"violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)", text)
     if text.count("violation type:") != len(markers):
-        raise SystemExit(f"metal_route: unread lines in the rule check report {arguments.drc}")
+        raise SystemExit(f"metal_route: unread lines in the rule check report {path}")
+    return markers
+
+
+def check(arguments):
+    """Reads the router's rule check of the spliced database (rule_check.tcl) and of the unchanged database in the
+    same box. A marker that involves a spliced net counts unless the unchanged database has the same marker (type,
+    nets and box): the rule check finds such markers on the signed-off database too, which sign-off's rule deck
+    passed, so the change did not make them. The other nets in the counted markers are written out for the next
+    pass."""
+    with open(arguments.changed) as handle:
+        spliced = set(json.load(handle)["splice"])
+    if arguments.baseline is None:
+        raise SystemExit("metal_route: check needs --baseline, the rule check of the unchanged database")
+    markers = read_markers(arguments.drc)
+    baseline = set(read_markers(arguments.baseline))
     involved = []
+    known = 0
     others = set()
-    for kind, sources, where in markers:
+    for marker in markers:
+        kind, sources, where = marker
         nets = {name.replace("\\", "") for name in re.findall(r"net:(\S+)", sources)}
-        if nets & spliced:
-            involved.append(f"{kind}: {' '.join(sorted(nets))} {where}")
-            others |= nets - spliced
+        if not nets & spliced:
+            continue
+        if marker in baseline:
+            known += 1
+            continue
+        involved.append(f"{kind}: {' '.join(sorted(nets))} {where}")
+        others |= nets - spliced
     if arguments.nearby:
         with open(arguments.nearby) as handle:
             others |= set(json.load(handle)["nearby"])
-    print(f"rule check: {len(markers)} markers around the spliced nets, {len(involved)} on a spliced net")
+    print(f"rule check: {len(markers)} markers around the spliced nets ({len(baseline)} in the unchanged database),"
+          f" {len(involved)} new on a spliced net, {known} on a spliced net also in the unchanged database")
     for line in involved:
         print(f"  {line}")
     with open(arguments.out, "w") as handle:
-        json.dump({"markers": len(involved), "nearby": sorted(others)}, handle, indent=2)
+        json.dump({"markers": len(involved), "known_markers": known, "nearby": sorted(others)}, handle, indent=2)
         handle.write("\n")
 
 
@@ -296,6 +317,7 @@ def main():
     parser.add_argument("--drc")
     parser.add_argument("--routed")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--baseline", help="the rule check report of the unchanged database in the same box")
     parser.add_argument("--nearby", help="nets that the rule check found against the new wires, routed with them")
     arguments = parser.parse_args()
     {"apply": apply, "route": route, "splice": splice, "check": check}[arguments.step](arguments)
