@@ -74,11 +74,15 @@ eco: $(ECO_REPAIR_RESULTS)/6_final.gds
 # The incremental route of the ECO reroutes nets well beyond the patch and can cost a few picoseconds on unrelated
 # paths, so the routed ECO database goes through the repair stage once more, as the base does. When nothing fails it
 # is copied unchanged. Its setup margin is 25 ps, not the base's 5: the patch's nets to the spares are long, and on
-# release_5's database the repair reached +5.7 ps on its estimates and -14.0 ps once routed and extracted.
+# release_5's database the repair reached +5.7 ps on its estimates and -14.0 ps once routed and extracted. It
+# sizes and swaps only: on release_6's database, where the patch's x1 spares drive long nets (-125.2 ps into
+# master.check_end[27] before the repair, slews up to 180 ps), rebuffering from the global routes stopped the stage
+# (RSZ-0074, a route found to 1 of a net's 2 pins), as it had on the speed grade's.
 ECO_REPAIR_SETUP_MARGIN = 25
+ECO_REPAIR_SETUP_ARGS   = -skip_buffering -skip_buffer_removal -skip_gate_cloning
 
 $(STAMPS)/eco_repair_margin: FORCE
-	$(call list_stamp,$(ECO_REPAIR_SETUP_MARGIN))
+	$(call list_stamp,$(ECO_REPAIR_SETUP_MARGIN) $(ECO_REPAIR_SETUP_ARGS))
 
 $(STAMPS)/eco_repair: $(STAMPS)/eco $(STAMPS)/eco_repair_margin flow/repair.tcl flow/port_buffers.tcl \
                       flow/reset_hold.tcl FORCE
@@ -87,7 +91,8 @@ $(STAMPS)/eco_repair: $(STAMPS)/eco $(STAMPS)/eco_repair_margin flow/repair.tcl 
 $(ECO_REPAIR_RESULTS)/6_1_fill.odb: $(STAMPS)/eco_repair | $(ECO_RESULTS)/6_final.gds
 	rm -f $(ECO_REPAIR_RESULTS)/repair_summary.txt
 	$(ORFS_LAYOUT) FLOW_VARIANT=eco_repair run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_repair \
-	    REPAIR_SOURCE=$(CURDIR)/$(ECO_RESULTS) REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN)
+	    REPAIR_SOURCE=$(CURDIR)/$(ECO_RESULTS) REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) \
+	    REPAIR_SETUP_ARGS="$(ECO_REPAIR_SETUP_ARGS)"
 	if grep -q '^unchanged' $(ECO_REPAIR_RESULTS)/repair_summary.txt; then \
 	    for f in 6_final.odb 6_final.sdc 6_final.spef 6_final.v 6_final.gds; do cp $(ECO_RESULTS)/$$f $(ECO_REPAIR_RESULTS)/$$f; done; \
 	    cp $(ECO_RESULTS)/6_final.odb $@; \
