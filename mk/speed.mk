@@ -86,19 +86,22 @@ speed-place-report: $(SPEED_RESULTS)/3_place.odb
 # REPAIR
 
 # As for the base: repair on the routed database with its extracted parasitics, into the variant speed_repair,
-# which sign-off reads. When nothing fails there, the routed database is copied unchanged.
+# which sign-off reads, after one clock delay buffer on each register in SPEED_CLOCK_DELAY_REGISTERS
+# (speed/clock_delay.tcl).
 SPEED_REPAIR_RESULTS = $(WORK)/results/asap7/vertex_compactor/$(SPEED_VARIANT)_repair
 include speed/repair.mk
 ORFS_SPEED_REPAIR = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/speed/config.mk \
                     WORK_HOME=$(CURDIR)/$(WORK) VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE_LAYOUT)" \
-                    REPAIR_SETUP_ARGS="$(SPEED_REPAIR_SETUP_ARGS)" REPAIR_GRT_ARGS="$(SPEED_REPAIR_GRT_ARGS)" $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_VARIANT)_repair
+                    REPAIR_SETUP_ARGS="$(SPEED_REPAIR_SETUP_ARGS)" REPAIR_GRT_ARGS="$(SPEED_REPAIR_GRT_ARGS)" \
+                    ECO_EDIT=$(CURDIR)/speed/clock_delay.tcl SPEED_CLOCK_DELAY_REGISTERS='$(SPEED_CLOCK_DELAY_REGISTERS)' \
+                    $(SPEED_ARGS) FLOW_VARIANT=$(SPEED_VARIANT)_repair
 
 .PHONY: speed-repair
 
 speed-repair: $(SPEED_REPAIR_RESULTS)/6_final.gds
 
 $(STAMPS)/$(SPEED_VARIANT)_repair: $(STAMPS)/$(SPEED_VARIANT)_finish speed/repair.mk flow/repair.tcl \
-                                   flow/port_buffers.tcl flow/reset_hold.tcl FORCE
+                                   flow/port_buffers.tcl flow/reset_hold.tcl speed/clock_delay.tcl FORCE
 	$(stamp)
 
 $(SPEED_REPAIR_RESULTS)/6_1_fill.odb: $(STAMPS)/$(SPEED_VARIANT)_repair | $(SPEED_RESULTS)/6_final.gds

@@ -7,3 +7,6 @@ SPEED_REPAIR_SETUP_ARGS = -skip_buffering -skip_buffer_removal -skip_gate_clonin
 # The incremental global route may leave overflow to the detailed route: with the speed_8 database it stopped the
 # stage (GRT-0116).
 SPEED_REPAIR_GRT_ARGS = -allow_congestion
+
+# One clock delay buffer ahead of each of these registers, as the stage's ECO_EDIT (speed/clock_delay.tcl)
+SPEED_CLOCK_DELAY_REGISTERS = master.master_busy
