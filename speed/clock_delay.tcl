@@ -1,15 +1,16 @@
 # CLOCK DELAY ECO OF THE SPEED GRADE'S REPAIR STAGE
 
 # Sourced by flow/repair.tcl as its ECO_EDIT on the routed speed grade, before the repair. Each register in
-# SPEED_CLOCK_DELAY_REGISTERS (by its RTL name; synthesis adds $_DFF_P_) gets one BUFx12 on its own clock pin, at
-# the pin, so that it is clocked about 20 ps later at SS; the stage then legalizes the buffer and routes the two
-# clock nets that change.
+# SPEED_CLOCK_DELAY_REGISTERS (by its RTL name; synthesis adds $_DFF_P_) gets one BUFx3 on its own clock pin, at the
+# pin, so that it is clocked about 20 ps later at SS; the stage then legalizes the buffer and routes the two clock
+# nets that change.
 #
 # master.master_busy: in run release_6 the routed path from axi_awready into it missed by 9.7 ps at SS in sign-off
-# (13 gates of the busy term's logic), while the output clock gate's tree clocked
-# the register 35.5 ps before the mean arrival from which the port budgets count. Read on that database with the
-# buffer in place: setup into it +9.0 ps at SS, its paths out +161.3 ps at the least (the output gate's enable),
-# hold into its scan input +46.6 ps at SS and +18.0 ps at FF, into its data input +48.5 ps at FF.
+# (13 gates of the busy term's logic). A BUFx12 there (commit 699610d) gave +14.7 ps, but its 27.8 ps put the
+# register 46.6 ps after the mean arrival, over the 45.4 ps of port skew. Read on that database with smaller
+# buffers swapped in for it: BUFx2 +10.6 ps of setup and 42.3 ps of port skew at SS,
+# BUFx3 +9.0 and 40.8 ps, BUFx6f +7.7 and 39.6 ps; hold into its scan input +50.5 ps at SS with the BUFx3, and its
+# paths out have over 150 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach register $::env(SPEED_CLOCK_DELAY_REGISTERS) {
@@ -27,10 +28,10 @@ foreach register $::env(SPEED_CLOCK_DELAY_REGISTERS) {
     utl::error FLW 9323 "clock_delay: the timer finds no pin $name/CLK"
   }
   lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name clock_delay -net_name clock_delayed
   [$iterm getNet] setSigType CLOCK
-  utl::report "Clock delay: one BUFx12 ahead of $name/CLK on [[$iterm getNet] getName]"
+  utl::report "Clock delay: one BUFx3 ahead of $name/CLK on [[$iterm getNet] getName]"
 }
 set_propagated_clock [all_clocks]
