@@ -320,3 +320,23 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 0
      - 
      - 55,735 / 55,711 / - / 59,799
+   * - speed_aw (trial, record in `release_6 <release_6.rst>`_)
+     - The speed grade's clock tree stage with the cone behind ``axi_awready`` moved beside its pin, from release_6's
+       synthesis and floorplan in the working build
+     - +1.2 ps
+     - 0
+     - +14.6 ps
+     - 
+     - 
+     - 
+     - 
+   * - `release_6 <release_6.rst>`_
+     - Release run of 1.3: all four revisions from one clean clone, brought forward from 5f2977a to 364cb38 while
+       its stages ran; SIGNOFF PASS on all four, own checks pass
+     - +22.7 / +19.1 / +18.9 / +3.9 ps
+     - 0
+     - +7.1 / +7.4 / +7.5 / +1.2 ps
+     - 0
+     - 0
+     - 
+     - 55,598 / 55,574 / 55,574 / 59,694
