@@ -147,6 +147,21 @@ Own checks
      - 8 chains, 6,530 flops; pass
      - 8 chains, 6,532 flops; pass
 
+Hand-off views
+--------------
+
+``make handoff-base``, ``handoff-eco``, ``handoff-eco_id`` and ``handoff-speed`` in the clone, each once its
+sign-off and own checks had ended, then ``make handoff``, which found every view up to date. Every timing model
+agreed with the timer and the clock's sinks within 0.5 ps at SS, TT and FF, and the sinks with the clock report
+within 0.1 ps; no model figure had to be set by the step (``0 clock insertion figures of the model set from sinks
+that write_timing_model leaves out`` for every revision and corner). The hand-off IR drop read 1.16% on VDD and 1.00%
+on VSS for the base, 1.0 ECO and ID revisions and 1.28% and 1.10% for the speed grade. ``make handoff-speed-pins``::
+
+    compare_pins: 794 pins with 836 shapes and the size 174.636 x 125.82 are equal
+
+CI's test command passed on a fresh clone of 48fb3da with an empty HOME in 1,011 s, beside the speed grade's repair
+stage, the start of its sign-off and the hand-off step.
+
 Pictures
 --------
 
