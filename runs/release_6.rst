@@ -160,7 +160,7 @@ on VSS for the base, 1.0 ECO and ID revisions and 1.28% and 1.10% for the speed 
     compare_pins: 794 pins with 836 shapes and the size 174.636 x 125.82 are equal
 
 CI's test command passed on a fresh clone of 48fb3da with an empty HOME in 1,011 s, beside the speed grade's repair
-stage, the start of its sign-off and the hand-off step.
+stage, the start of its sign-off and the hand-off step, and alone on the machine on a fresh clone of 1c59298 in 993 s.
 
 Pictures
 --------
