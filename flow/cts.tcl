@@ -359,11 +359,6 @@ foreach sink $slow_sinks {
         $arrival [get_property [get_pins [$inst getName]/CLK] slew_max] $now [$net getName]]
 }
 
-# The speed grade clocks the registers behind its ready inputs later (READY_CLOCK_DELAY_INPUTS).
-if {[info exists ::env(READY_CLOCK_DELAY_INPUTS)] && $::env(READY_CLOCK_DELAY_INPUTS) ne ""} {
-    source [file join [file dirname [info script]] ready_clock_delay.tcl]
-}
-
 # MODE CONSTRAINTS
 
 # The port budgets now count from the registers' mean clock arrival, so the mode's SDC is read again.

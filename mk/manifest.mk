@@ -10,7 +10,7 @@ MANIFEST_FILES = $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v $(RESULTS)/6_final.
                  $(ECO_ID_RESULTS)/6_final.v $(ECO_ID_RESULTS)/6_final.def \
                  $(SPEED_RESULTS)/1_2_yosys.v $(SPEED_RESULTS)/6_final.v $(SPEED_RESULTS)/6_final.def \
                  $(SPEED_REPAIR_RESULTS)/6_final.v
-MANIFEST ?= runs/release_3.sha256
+MANIFEST ?= runs/release_6.sha256
 
 .PHONY: release-manifest manifest-check manifest-test
 
