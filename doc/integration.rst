@@ -52,13 +52,13 @@ block wrong on it. It stays only for a die that was already built with it, whose
 other means.
 
 The three databases are one line of descent. The base database is the flow's. The 1.0 ECO database is the base
-database after a functional ECO in logic cells and signal routing (163 cells added, none resized or moved, 140
-removed). The ID revision's database is the 1.0 ECO database after a metal-only change: two spare gates that were
-already placed are connected into the ID register's read data, and only the six changed nets and the nets that the
-router had to move near them are routed again. Its cells, places, fill, clock tree and power grid are the 1.0 ECO
-database's, so its base layers are the 1.0 ECO layout's and a die built with that layout can take the ID revision by a
-change of metal and via masks. All three are drop-in replacements at the layout level. Their timing views differ
-slightly and must be taken from the same revision folder as the GDS and netlist.
+database after a functional ECO in logic cells and signal routing (114 cells added, 5 resized, 1 moved and 138
+removed in run release_6). The ID revision's database is the 1.0 ECO database after a metal-only change: two spare
+gates that were already placed are connected into the ID register's read data, and only the six changed nets and the
+nets that the router had to move near them are routed again. Its cells, places, fill, clock tree and power grid are
+the 1.0 ECO database's, so its base layers are the 1.0 ECO layout's and a die built with that layout can take the ID
+revision by a change of metal and via masks. All three are drop-in replacements at the layout level. Their timing
+views differ slightly and must be taken from the same revision folder as the GDS and netlist.
 
 Speed grade
 ~~~~~~~~~~~
@@ -76,11 +76,12 @@ so the adjacent logic's budget does not change. The chip must re-time the arcs o
 clock-to-output and setup figure and the clock insertion differ from the base's, and its SRAMs are counted at 3.3 mW
 each in the power budget.
 
-``make handoff-speed-pins`` found the two abstracts equal on the database of run speed_9 (``compare_pins: 794 pins
-with 836 shapes and the size 174.636 x 125.82 are equal``), and its test fails on a moved, relayered or missing pin
-and on a changed size. ``make handoff-speed-arcs`` compares each corner's model with the base's
-(``scripts/handoff/compare_arcs.py``: the worst of each kind of arc by port group, in ps, reference the base of
-release_3's database, candidate the speed grade of speed_9). These are the figures that the chip re-times, at SS:
+``make handoff-speed-pins`` found the two abstracts equal on the databases of run release_6 (``compare_pins: 794
+pins with 836 shapes and the size 174.636 x 125.82 are equal``), and its test fails on a moved, relayered or missing
+pin and on a changed size. ``make handoff-speed-arcs`` compares each corner's model with the base's
+(``scripts/handoff/compare_arcs.py``: the worst of each kind of arc by port group, in ps, reference the base's model
+and candidate the speed grade's, both of run release_6). The run kept no listing, so the figures below were listed
+again from its models. These are the figures that the chip re-times, at SS:
 
 .. list-table::
    :header-rows: 1
@@ -92,65 +93,59 @@ release_3's database, candidate the speed grade of speed_9). These are the figur
      - Largest change on one port
    * - ``axi`` clock to output
      - 338
-     - 815.5
-     - 834.1
-     - +132.1 (``axi_wdata[26]``: the W data registers are clocked about 45 ps later)
-   * - ``axi`` setup (``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp[1]``)
-     - 4
-     - -1.3
-     - -81.2
-     - -79.9
-   * - ``vtx`` setup, hold
-     - 260
-     - 85.1, 254.0
-     - -7.7, 260.9
-     - -92.8, -32.6
-   * - ``desc`` clock to output, setup
-     - 52, 1
-     - 870.4, 82.9
-     - 842.8, 9.0
-     - -78.5, -73.9
+     - 856.3
+     - 853.9
+     - +126.1 (``axi_wdata[36]``, whose register is clocked within 3 ps of the base's but reaches the pin's buffer
+       through an x1 inverter driving 14.8 fF)
+   * - ``axi`` setup, hold (``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp[1]``)
+     - 4, 4
+     - -10.2, 271.2
+     - -68.8, 255.2
+     - -64.1, +19.6
+   * - ``vtx`` setup, hold; clock to output (``vtx_ready``)
+     - 260, 260; 1
+     - 82.7, 265.7; 842.6
+     - 0.2, 256.7; 862.3
+     - -82.4, -41.2; +19.7
+   * - ``desc`` clock to output, setup, hold
+     - 52, 1, 1
+     - 812.6, 53.3, 278.4
+     - 810.4, 13.6, 251.8
+     - -71.7, -39.8, -26.6
    * - ``ahb`` clock to output, setup, hold
      - 34, 50, 50
-     - 483.1, 558.4, 308.0
-     - 480.6, 504.4, 233.9
-     - -19.6, -103.1, -74.1
+     - 482.7, 459.4, 297.6
+     - 492.3, 406.9, 290.3
+     - +26.8, -52.6, -28.1
    * - ``scan`` setup, hold; ``rst_n`` setup
      - 8, 8; 1
-     - -25.3, 275.3; -50.2
-     - -21.6, 259.4; -56.1
-     - +29.2, -27.4; -5.9
+     - -23.4, 278.6; -68.8
+     - -23.5, 278.2; -64.0
+     - +24.0, -18.8; +4.8
 
-At TT the largest changes are +91.4 ps (``axi`` clock to output) and -71.8 ps (``ahb`` setup), and at FF +70.0 and
--57.8 ps (``axi`` setup). ``make handoff-speed-arcs`` writes the full lists into ``build/handoff/speed``.
+At TT the largest changes are +77.5 ps (``axi_wdata[36]``) and -78.2 ps (``axi_wstrb[9]``), and at FF +52.8 ps
+(``axi_awaddr[27]``) and -54.5 ps (``axi_wstrb[9]``), all of them clock to output. ``make handoff-speed-arcs`` writes
+the full lists into ``build/handoff/speed``.
 
-In the speed grade the earliest sink of ``clk`` is an SRAM write clock (``store.banks[5].ram.macro/wclk``), which
-``write_timing_model`` does not count, since it takes the clock insertion from register clock pins only. The model
-that it writes gives an earliest insertion 22.0 ps (SS), 14.8 ps (TT) and 11.1 ps (FF) later than that sink, which
-the hand-off's insertion check (see Clock insertion) failed at every corner. The hand-off step therefore sets the
-model's ``min_clock_tree_path`` to that sink's arrival where the earliest sink is no register clock pin, and logs
-each figure it sets (``make handoff-speed`` on the database of run speed_9):
+In the speed grade, as in the base, the earliest sink of ``clk`` is an SRAM read clock, which ``write_timing_model``
+counts, so every insertion figure of its models is the tool's own and the hand-off step set none (run release_6). The
+latest sink at SS and TT is ``master.master_busy``, the register behind the clock delay buffer:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` earliest insertion (ps), rising edge / falling edge
+   * - ``clk`` insertion (ps), rising edge / falling edge
      - SS
      - TT
      - FF
-   * - As ``write_timing_model`` wrote it
-     - 241.33 / 255.67
-     - 179.11 / 184.29
-     - 144.02 / 144.98
-   * - Set from ``store.banks[5].ram.macro/wclk``
-     - 219.33 / 239.25
-     - 164.29 / 172.07
-     - 132.87 / 135.52
-
-Every other insertion figure of the speed grade's models is ``write_timing_model``'s own and agreed with the sinks
-within 0.01 ps. No port arc passes through an SRAM, so the arcs above are not affected. The arcs in the table above
-were read from models written before this step; the step changes only the ``clk`` pin's ``min_clock_tree_path``
-groups, which ``compare_arcs.py`` does not read.
+   * - Earliest (``store.banks[6].ram.macro/rclk``)
+     - 175.34 / 186.62
+     - 131.82 / 136.32
+     - 106.68 / 108.20
+   * - Latest (``master.master_busy``, at FF ``master.accepted_length[3][3]``)
+     - 413.77 / 456.66
+     - 305.34 / 323.62
+     - 244.85 / 252.98
 
 Hand-off views
 --------------
@@ -189,10 +184,10 @@ database of its own repair stage. Nothing under
    * - ``work/``
      - Logs of each step and the figures that the checks compared
 
-The base revision's views come from run handoff_1: ``make handoff-base`` on the routed database of clean_2 (the
-routed database of clean_1, which the repair stage left unchanged), 8.2 minutes from an empty ``build/handoff`` on four
-threads. The ECO revision's views come from ``make handoff-eco`` on the database of run eco32_4, 7 minutes on four threads.
-The ID revision's views come from ``make handoff-eco_id`` on its database in run release_2.
+The views of all four revisions come from run release_6: ``make handoff-base`` on the base's routed database (the
+detailed route's database, which the repair stage left unchanged), then ``make handoff-eco``, ``make handoff-eco_id``
+and ``make handoff-speed`` on theirs. Each took about 10 minutes on four threads from an empty revision folder, and
+the speed grade 11 minutes.
 
 Timing models
 -------------
@@ -202,9 +197,11 @@ several corners in one session the fast model takes the slow corner's clock-to-o
 the top. The models come from the functional SDC without ``set_driving_cell`` and ``set_load``:
 
 - A driving cell on the clock port is counted into every arc of the model.
-- With extracted parasitics, a ``set_load`` stays in the arrivals that the model starts from, and the model's load
-  tables then add the chip's load a second time. With the 10 fF of the AXI budget, ``axi_awvalid`` at SS read 634.9 ps
-  that way in place of 605.6 ps.
+- With extracted parasitics, a ``set_load`` larger than the routed net's own load takes its place in the arrivals
+  that the model starts from, and the model's load tables then add the chip's load a second time. On the base
+  database of release_6 the buffer of ``axi_awvalid`` already drives 16.8 fF, so the 10 fF of the AXI budget changes
+  nothing there, but a ``set_load`` of 40 fF moves its arrival at SS from 589.0 to 638.6 ps (measured again on that
+  database).
 
 The models leave out the block's 5% derates and clock uncertainty, so the chip applies its own. Their arcs count from
 the clock pins, and the clock pins carry the tree's insertion (see Clock insertion below). In each session the model's
@@ -220,30 +217,30 @@ and the step fails on a difference above 0.5 ps.
      - FF
      - Run
    * - ``axi_awvalid`` clock to output, rising, no load outside
-     - 580.3
-     - 420.7
-     - 331.2
-     - handoff_1
+     - 589.0
+     - 429.3
+     - 339.6
+     - release_6
    * - ``axi_awvalid`` clock to output, rising, 10 fF outside
-     - 605.6
-     - 437.2
-     - 342.7
-     - handoff_1
+     - 614.4
+     - 445.9
+     - 351.2
+     - release_6
    * - ``axi_awready`` setup, rising and falling
-     - -1.3, -25.6
-     - -2.3, -13.4
-     - 8.9, 1.8
-     - handoff_1
+     - -12.5, -20.7
+     - -15.6, -14.9
+     - -6.5, -12.2
+     - release_6
    * - Difference from ``report_checks``, all four figures
      - 0.00
      - 0.00
      - 0.00
-     - handoff_1
+     - release_6
    * - ECO revision: ``axi_awvalid`` with no load and 10 fF, ``axi_awready`` rising and falling
-     - 581.1, 606.5; -2.7, -27.0
-     - 421.3, 437.8; -3.3, -14.3
-     - 331.6, 343.2; 8.1, 1.1
-     - eco32_4
+     - 590.0, 615.4; -14.2, -21.7
+     - 430.1, 446.6; -17.1, -15.6
+     - 340.2, 351.8; -8.0, -12.6
+     - release_6
 
 Every port is registered inside, so no arc of the models passes through an SRAM. The block's own paths through the
 SRAMs, which sign-off times with their typical-only views and a 10% derate at every corner, are estimates at SS and FF.
@@ -252,7 +249,7 @@ Parasitics
 ----------
 
 The platform offers one set of extraction rules (``rcx_patterns.rules``, a single process corner), so each corner's SPEF
-is extracted with the same rules. The SS, TT and FF files of handoff_1 differ only in their date line, and equal the
+is extracted with the same rules. The SS, TT and FF files of release_6 differ only in their date line, and equal the
 flow's own ``6_final.spef`` apart from it. The corners differ in their Liberty only, and no RC spread is modelled.
 
 Constraints
@@ -264,9 +261,9 @@ fails on any constraint that matches nothing.
 
 Port budgets count from the mean clock arrival at the block's registers. The SDC names a register clock pin as
 ``-reference_pin`` for this, chosen as the one nearest the mean at SS, TT and FF together, since one file serves all
-three corners. Sign-off picks that pin for each corner alone. With the common pin the worst functional hold at FF reads
-+2.4 ps (``scan_in[0]`` into ``input_stage.skid_data[30]``) where the FF-only pin gives +3.4 ps on the same path
-(handoff_1).
+three corners. Sign-off picks that pin for each corner alone. With the common pin the worst hold of a port path at FF
+reads +8.0 ps (``scan_in[0]`` into ``input_stage.skid_data[14]``) where sign-off's FF-only pin gives +7.1 ps on the
+same path (release_6, the hand-off SDC read again at FF on the base database).
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +308,7 @@ Placement and pins
 - The block is 174.636 x 125.820 um. Vertex stream pins are on the west edge, descriptor and AXI pins on the east edge,
   and AHB, clocks, reset and scan on the south edge, so the block sits with its west edge toward the geometry pipe and
   its east edge toward the tiler and the memory fabric port.
-- The abstract of handoff_1 has 794 pins: 792 signal pins (261 west, 423 east, 108 south) and VDD and VSS.
+- The abstract of release_6 has 794 pins: 792 signal pins (261 west, 423 east, 108 south) and VDD and VSS.
 - The block routes signals on M1 to M7 and leaves M9 and above to the chip. M8 carries only the block's supply straps.
 - The abstract carries no antenna data.
 
@@ -358,38 +355,37 @@ because the SRAMs are clocked ahead of the flops to cover their hold time, and t
      - TT
      - FF
    * - ``clk`` earliest (``store.banks[0].ram.macro/rclk``)
-     - 195.9
-     - 146.5
-     - 118.6
-   * - ``clk`` latest (``analyzer.half_maximum[15]``)
-     - 413.5
-     - 304.0
-     - 242.4
+     - 196.6
+     - 147.1
+     - 119.0
+   * - ``clk`` latest (``analyzer.half_minimum[29]``)
+     - 420.9
+     - 311.0
+     - 249.4
    * - ``ahb_hclk`` earliest
-     - 118.6
-     - 87.0
-     - 69.3
+     - 119.1
+     - 87.4
+     - 69.7
    * - ``ahb_hclk`` latest
-     - 147.2
-     - 108.5
-     - 87.0
+     - 142.6
+     - 105.2
+     - 85.4
    * - ECO revision, ``clk`` earliest and latest
-     - 195.9, 413.5
-     - 146.5, 304.0
-     - 118.6, 242.4
+     - 196.7, 421.0
+     - 147.1, 311.1
+     - 119.1, 249.4
    * - ECO revision, ``ahb_hclk`` earliest and latest
-     - 118.8, 148.0
-     - 87.1, 109.0
-     - 69.4, 87.3
+     - 119.1, 142.7
+     - 87.4, 105.2
+     - 69.7, 85.4
 
-These are the models that ``make handoff`` wrote from the release_1 databases (the repair stage's database for the base,
+These are the models that ``make handoff`` wrote from the release_6 databases (the repair stage's database for the base,
 the ECO repair stage's for the ECO revision). The groups' falling-edge values are the arrivals of the falling clock
-edge, which no register of the block uses (``clk`` 203.7 to 446.3 ps at SS).
+edge, which no register of the block uses (``clk`` 204.3 to 454.0 ps at SS).
 
 The own clock report reads the same sinks under the block's sign-off conditions, with the 5% late derate, a BUFx4
-driving each clock pin and the late arrival at every sink. Its figures on the release_1 databases are those of
-release_1's own checks, which the hand-off step's runs of the report gave again, and equal those of clean_2 for the base
-and eco32_4 for the ECO revision:
+driving each clock pin and the late arrival at every sink. Its figures on the release_6 databases are those of
+release_6's own checks, which the hand-off step's runs of the report gave again:
 
 .. list-table::
    :header-rows: 1
@@ -398,58 +394,58 @@ and eco32_4 for the ECO revision:
      - SS mean (range)
      - TT mean (range)
      - FF mean (range)
-   * - ``clk``, 6,294 flops
-     - 417.3 (384.3 to 456.9)
-     - 305.6 (281.7 to 332.9)
-     - 243.3 (224.5 to 263.9)
+   * - ``clk``, 6,298 flops
+     - 423.0 (390.3 to 465.3)
+     - 309.7 (285.3 to 340.5)
+     - 246.4 (226.1 to 271.4)
    * - ``clk``, 24 SRAM clock pins
-     - 288.8 (233.4 to 318.0)
-     - 212.0 (171.1 to 232.1)
-     - 169.3 (136.7 to 184.0)
-   * - ``ahb_hclk``, 232 flops
-     - 157.9 (146.9 to 170.1)
-     - 114.9 (105.5 to 123.6)
-     - 91.1 (82.5 to 98.1)
-   * - ECO revision, ``clk``, 6,292 flops
-     - 417.9 (384.3 to 456.9)
-     - 306.0 (281.7 to 332.8)
-     - 243.6 (224.5 to 263.8)
+     - 290.6 (235.2 to 319.8)
+     - 213.0 (172.3 to 233.1)
+     - 169.8 (137.7 to 184.6)
+   * - ``ahb_hclk``, 234 flops
+     - 161.7 (147.9 to 165.2)
+     - 116.8 (106.2 to 120.2)
+     - 91.9 (83.1 to 96.5)
+   * - ECO revision, ``clk``, 6,296 flops
+     - 423.2 (389.8 to 465.3)
+     - 309.8 (284.9 to 340.5)
+     - 246.5 (225.8 to 271.4)
    * - ECO revision, ``clk``, 24 SRAM clock pins
-     - 289.2 (233.4 to 318.0)
-     - 212.3 (171.1 to 232.0)
-     - 169.5 (136.7 to 183.9)
-   * - ECO revision, ``ahb_hclk``, 232 flops
-     - 158.5 (147.1 to 171.1)
-     - 115.3 (105.6 to 124.2)
-     - 91.4 (82.6 to 98.4)
+     - 290.9 (235.3 to 319.9)
+     - 213.2 (172.3 to 233.2)
+     - 169.9 (137.8 to 184.7)
+   * - ECO revision, ``ahb_hclk``, 234 flops
+     - 161.7 (147.8 to 165.2)
+     - 116.8 (106.1 to 120.2)
+     - 91.8 (83.1 to 96.5)
 
-The clock report's latest flop at SS (456.9 ps) is the same flop as the model's latest (413.5 ps). With the driver and
-the derate added one at a time on the base database at SS, the BUFx4 adds 21.7 ps, of which 12.4 ps is its own delay
-and the rest a slower root buffer under its 34 ps edge, and the derate adds 21.8 ps. The clock report's earliest flop
-is no bound for the chip, since the SRAMs are clocked earlier.
+The clock report's latest flop at SS (465.3 ps) is the same flop as the model's latest (420.9 ps). With the driver and
+the derate added one at a time on the base database at SS, the BUFx4 adds 22.2 ps, of which 13.5 ps is its own delay
+and the rest a slower root buffer under its 35 ps edge, and the derate adds 22.2 ps (release_6's base database,
+measured again after the run). The clock report's earliest flop is no bound for the chip, since the SRAMs are clocked
+earlier.
 
 ``write_timing_model`` takes these figures from the timer's register clock pins, which hold each SRAM's ``rclk`` but
-not its ``wclk``. No ``wclk`` is the earliest or latest sink in the base or the ECO revision's database; in the speed
-grade's, one is the earliest sink of ``clk``, and the hand-off step sets the model's figure from it (see Speed grade
-above). Where a register clock pin is the bound, the figure stays as ``write_timing_model`` wrote it. The hand-off
-step runs the clock report on the revision's database at each corner and holds the model to it in the model's
-session:
+not its ``wclk``. Where a ``wclk`` is the earliest or latest sink, the hand-off step sets the model's figure to that
+sink's arrival and logs it. No ``wclk`` is a bound in any of release_6's four databases, so every figure of their
+models stays as ``write_timing_model`` wrote it. The hand-off step runs the clock report on the revision's database at
+each corner and holds the model to it in the model's session:
 
 - The model's earliest and latest figure of each clock, rising and falling edge, must equal the sinks' arrivals in
   the same session within 0.5 ps.
 - The same sinks, read again with the derates and drivers of the functional SDC, must give the clock report's count,
   minimum, mean and maximum within 0.1 ps, which is the report's resolution.
 
-On the release_1 databases every model figure equalled the sinks' within 0.01 ps, and the sinks differed from the clock
+On the release_6 databases every model figure equalled the sinks' within 0.01 ps, and the sinks differed from the clock
 report by at most 0.05 ps at every corner. ``make handoff-test`` shows the step failing on a model whose latest ``clk``
 insertion at SS is 5 ps late and on a clock report whose latest flop is 1 ps later.
 
 Left open:
 
-- The groups are scalars, so the figures hold for a sharp edge at the clock pin. With a BUFx4 edge at the pin (34 ps
-  at SS, 23 ps at TT, 17 ps at FF), the latest flop arrives 9.3, 5.4 and 3.4 ps after its figure and the earliest SRAM
-  7.6, 4.5 and 2.8 ps after its figure (base database, measured from the pin). The chip must allow for the edge that
-  its own tree delivers.
+- The groups are scalars, so the figures hold for a sharp edge at the clock pin. With a BUFx4 edge at the pin (35 ps
+  at SS, 23 ps at TT, 17 ps at FF), the latest flop arrives 8.7, 4.7 and 2.8 ps after its figure and the earliest SRAM
+  7.1, 3.8 and 2.2 ps after its figure (release_6's base database, measured from the pin again after the run). The
+  chip must allow for the edge that its own tree delivers.
 - The figures carry no on-chip variation. A chip that derates the block's tree must apply that derate itself.
 - No chip-level tree has yet been built against the models, so it is not known how the chip's tools read the falling
   edge's values.
@@ -464,22 +460,22 @@ Power
      - Base revision
      - ECO revision
    * - Standard-cell power idle, clocks running (TT)
-     - 1.428 mW (clean_2 own checks, taken by handoff_1)
-     - 1.429 mW (eco32_4 own checks, taken by its hand-off run)
+     - 1.454 mW (release_6 own checks, taken by its hand-off step)
+     - 1.454 mW (release_6 own checks, taken by its hand-off step)
    * - Standard-cell power under the sustained workload (TT)
-     - 27.864 mW (clean_2 own checks)
-     - 27.857 mW (eco32_4)
+     - 28.027 mW (release_6 own checks)
+     - 28.018 mW (release_6)
    * - Idle against load, at most 15%
-     - 5.1% (clean_2 own checks)
-     - 5.1% (eco32_4)
+     - 5.2% (release_6 own checks)
+     - 5.2% (release_6)
    * - Static IR drop, VDD and VSS, fed over the block's pins
-     - 8.1 mV (1.16%) and 7.0 mV (1.00%) (handoff_1)
-     - 8.1 mV (1.16%) and 7.0 mV (1.00%) (eco32_4)
+     - 8.1 mV (1.16%) and 7.0 mV (1.00%) (release_6)
+     - 8.1 mV (1.16%) and 7.0 mV (1.00%) (release_6)
 
 The IR drop of the hand-off report takes the workload activity of the idle power run at TT, counts each SRAM at 3 mW
-(36 mW in all beside 27.9 mW of standard cells, an estimate since the SRAMs have no power view of their own) and feeds
+(36 mW in all beside 28.1 mW of standard cells, an estimate since the SRAMs have no power view of their own) and feeds
 each net over all of the block's supply pins. Sign-off feeds the grid over the M8 straps alone with its own power
-figures and reads 1.84% on VSS (clean_1), which is the figure held to the limit. M8 and M9 have no resistance in the
+figures and reads 1.84% on VSS (release_6), which is the figure held to the limit. M8 and M9 have no resistance in the
 platform's LEF. The hand-off analysis gives them the extraction rules' values (8.4e-3 and 8.9e-3 ohm/um), as the
 flow's final report does.
 

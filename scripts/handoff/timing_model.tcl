@@ -17,8 +17,8 @@ read_spef $folder/vertex_compactor_$corner.spef
 # MODEL CONSTRAINTS
 
 # The functional SDC without its drivers and loads. write_timing_model counts a clock port's driving cell into
-# every arc. A set_load stays in the arrivals that it starts from once parasitics are read, so its load tables add
-# the chip's load a second time (axi_awvalid at SS with 10 fF outside: 634.9 ps in place of 605.6 ps).
+# every arc. With parasitics read, a set_load above the routed net's own load replaces it in the arrivals that the
+# model starts from, so its load tables would add the chip's load a second time.
 set channel [open $folder/vertex_compactor.func.sdc]
 set sdc [read $channel]
 close $channel
