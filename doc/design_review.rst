@@ -354,8 +354,9 @@ within this table.
      - medium
      - ``make signoff`` builds it beside the base chain as a second make on seven threads (eight and seven make
        15), with one detailed route in each chain. Its sign-off follows both builds, and the four sign-off runs go
-       in two chains of six threads. Run release_4, the release run of 1.2, took 200 minutes in one make
-     - Runs release_3 and release_4
+       in two chains of six threads. Run release_4, the release run of 1.2, took 200 minutes in one make, and run
+       release_7, that of 1.3, 204 minutes
+     - Runs release_3, release_4 and release_7
    * - S6
      - With V7 frozen, moving the M7 straps breaks the drop-in
      - low

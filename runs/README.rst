@@ -340,3 +340,14 @@ uncertainty. Hold before the clock tree is with ideal clocks and not repaired. A
      - 0
      - 
      - 55,598 / 55,574 / 55,574 / 59,694
+   * - `release_7 <release_7.rst>`_
+     - Release run of 1.3 in one ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of bc22026: SIGNOFF PASS
+       on all four, own checks pass, every database byte for byte release_6's; ``signoff run --release`` passes on
+       all four
+     - +22.7 / +19.1 / +18.9 / +3.9 ps
+     - 0
+     - +7.1 / +7.4 / +7.5 / +1.2 ps
+     - 0
+     - 0
+     - 
+     - 55,598 / 55,574 / 55,574 / 59,694
