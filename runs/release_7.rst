@@ -88,5 +88,6 @@ each configuration, two at a time (11:38 to 12:16)::
 Not run here
 ------------
 
-- ``make handoff``: the views of these databases are run release_6's.
-- CI's test command is reported with the landing of this record, not here.
+``make handoff`` and its comparisons (``handoff-test``, ``handoff-speed-pins``, ``handoff-speed-arcs``) did not run
+in this clone, since the views of these databases are run release_6's. CI's test command passed in its rehearsal on
+a fresh clone of 4797419 with an empty HOME, alone on the machine, in 1,059 s.
